@@ -54,8 +54,13 @@ export PLACED_UTILIZATION_MAX := 0.70
 
 # Clock trees and timing repair
 export CTS_BUFFERS     := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE     := 16
+export CTS_CLUSTER_DIAMETER := 30
 export SETUP_MARGIN_PS := 10
-export HOLD_MARGIN_PS  := 8
+export HOLD_MARGIN_PS  := 12
+# Slew and capacitance margin of repair_design, in percent: run r09 ended
+# with one port buffer's input 0.7% over the slew limit at sign-off.
+export SLEW_MARGIN_PCT := 10
 # Hold margin of the ECO on the routed database, in shift mode's constraints
 export ECO_HOLD_MARGIN_PS := 10
 
@@ -158,13 +163,13 @@ $(OUT)/4_stitch.odb: $(OUT)/stamp.stitch
 	$(TIMED) $(OPENROAD) -log $(LOGS)/4_stitch.log flow/scan_stitch.tcl
 
 $(OUT)/stamp.cts: $(OUT)/4_stitch.odb FORCE
-	$(call stamp,flow/common.tcl flow/flow.sdc flow/cts.tcl $(SDC_FILES) $(OUT)/4_stitch.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS HOLD_MARGIN_PS SETUP_MARGIN_PS)
+	$(call stamp,flow/common.tcl flow/flow.sdc flow/cts.tcl $(SDC_FILES) $(OUT)/4_stitch.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS SETUP_MARGIN_PS SLEW_MARGIN_PCT)
 
 $(OUT)/5_cts.odb: $(OUT)/stamp.cts
 	$(TIMED) $(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
 
 $(OUT)/stamp.grt: $(OUT)/5_cts.odb FORCE
-	$(call stamp,flow/common.tcl flow/flow.sdc flow/grt.tcl $(SDC_FILES) $(OUT)/5_cts.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS HOLD_MARGIN_PS SETUP_MARGIN_PS)
+	$(call stamp,flow/common.tcl flow/flow.sdc flow/grt.tcl $(SDC_FILES) $(OUT)/5_cts.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS HOLD_MARGIN_PS SETUP_MARGIN_PS SLEW_MARGIN_PCT)
 
 $(OUT)/6_grt.odb: $(OUT)/stamp.grt
 	$(TIMED) $(OPENROAD) -log $(LOGS)/6_grt.log flow/grt.tcl
@@ -213,9 +218,10 @@ check-floorplan: $(OUT)/4_stitch.odb
 	$(FLOOR_CHECK)
 
 # The check must fail on a macro turned the wrong way, on a macro whose pins
-# are off their tracks and on a broken chain.
+# are off their tracks, on a broken chain and on a grid without its VDD straps.
 check-floorplan-case: $(OUT)/4_stitch.odb
-	@for case in tests/cases/floorplan_turned_macro.tcl tests/cases/floorplan_offtrack_macro.tcl tests/cases/floorplan_broken_chain.tcl; do \
+	@for case in tests/cases/floorplan_turned_macro.tcl tests/cases/floorplan_offtrack_macro.tcl \
+	    tests/cases/floorplan_broken_chain.tcl tests/cases/floorplan_no_vdd_mesh.tcl; do \
 	  if CHECK_CASE=$$case $(FLOOR_CHECK); then \
 	    echo "floorplan check passed $$case"; exit 1; \
 	  else \

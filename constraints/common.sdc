@@ -8,6 +8,18 @@
 
 set shift_mode [expr {$balloch_mode eq "shift"}]
 
+# The flow's own constraints (flow/flow.sdc) set flow_constraints before
+# sourcing a mode. They then differ from the mode in two places, both
+# stricter: the hold checks of the clk and tck crossings stay in, since shift
+# mode times those clocks in phase, and every input's minimum delay is
+# input_hold_margin below zero, since the sign-off run of r09 found port
+# inputs 5.3 ps short of hold at the fast corner where the flow's estimate
+# had read them as met. The modes themselves keep a minimum delay of 0.
+if {![info exists flow_constraints]} {
+  set flow_constraints 0
+}
+set input_min [expr {$flow_constraints ? -$input_hold_margin : 0}]
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
@@ -102,7 +114,7 @@ if {$shift_mode} {
       $axi_inputs                            $aclk_outside \
       $tap_inputs                            $tck_outside] {
     set_input_delay {*}$outside -max $tester $ports
-    set_input_delay {*}$outside -min 0       $ports
+    set_input_delay {*}$outside -min $input_min $ports
   }
   foreach {ports outside} [list \
       [concat $sample_readys $output_beats $estimates] $clk_outside \
@@ -114,25 +126,25 @@ if {$shift_mode} {
 } else {
   # Samples from the abutting decimation filters
   set_input_delay  {*}$clk_outside -max 450 $sample_inputs
-  set_input_delay  {*}$clk_outside -min 0   $sample_inputs
+  set_input_delay  {*}$clk_outside -min $input_min $sample_inputs
   set_output_delay {*}$clk_outside -max 450 $sample_readys
   set_output_delay {*}$clk_outside -min 0   $sample_readys
 
   # Beats and estimates to the demodulator
   set_input_delay  {*}$clk_outside -max 400 $output_readys
-  set_input_delay  {*}$clk_outside -min 0   $output_readys
+  set_input_delay  {*}$clk_outside -min $input_min $output_readys
   set_output_delay {*}$clk_outside -max 400 [concat $output_beats $estimates]
   set_output_delay {*}$clk_outside -min 0   [concat $output_beats $estimates]
 
   # AXI4-Lite
   set_input_delay  {*}$aclk_outside -max 1000 $axi_inputs
-  set_input_delay  {*}$aclk_outside -min 0    $axi_inputs
+  set_input_delay  {*}$aclk_outside -min $input_min $axi_inputs
   set_output_delay {*}$aclk_outside -max 1000 $axi_outputs
   set_output_delay {*}$aclk_outside -min 0    $axi_outputs
 
   # TAP
   set_input_delay  {*}$tck_outside -max 8000 $tap_inputs
-  set_input_delay  {*}$tck_outside -min 0    $tap_inputs
+  set_input_delay  {*}$tck_outside -min $input_min $tap_inputs
   set_output_delay {*}$tck_outside -max 8000 $tap_outputs
   set_output_delay {*}$tck_outside -min 0    $tap_outputs
 }
@@ -140,7 +152,7 @@ if {$shift_mode} {
 # Scan
 set scan_budget [expr {$tester_share * $clk_period}]
 set_input_delay  {*}$clk_outside -max $scan_budget [get_ports scan_in*]
-set_input_delay  {*}$clk_outside -min 0            [get_ports scan_in*]
+set_input_delay  {*}$clk_outside -min $input_min   [get_ports scan_in*]
 set_output_delay {*}$clk_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0            [get_ports scan_out*]
 
@@ -173,10 +185,14 @@ if {$balloch_mode in {shift capture}} {
 if {!$shift_mode} {
   # MBIST select and start leave the TAP through a two-flop synchronizer in clk.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  if {!$flow_constraints} {
+    set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  }
 
   # MBIST done enters the TAP through a two-flop synchronizer, and the pass
   # bits and signatures are captured only once that done is seen.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+  if {!$flow_constraints} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+  }
 }

@@ -37,10 +37,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leaf clusters are kept small: in run r09 one BUFx12 drove the 22 registers
+# of a gated leaf net over 48 x 17 um, and their clock pins read 86 ps of
+# slew at the typical corner against the 60 ps limit.
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf [lindex $::env(CTS_BUFFERS) end] \
   -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -balance_levels \
   -repair_clock_nets
 elapsed clock_tree_synthesis
@@ -146,7 +151,7 @@ elapsed detailed_placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 elapsed repair_design
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)

@@ -35,25 +35,35 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Bumps sit on a 50 um pitch with VDD and VSS in a checkerboard, the first
-# row and column 10 um inside the die. A VDD and VSS pair of straps is
-# centred on every bump row (M8) and column (M9), 2.5 um to each side, with a
-# second pair halfway between, so every bump lands on a strap of its own net.
+# row and column 10 um inside the die. M8 (rows) and M9 (columns) carry
+# 1.8 um straps, VDD and VSS alternating every 3.125 um, so that each bump's
+# 16 um pad lies over two straps of its own net: VDD straps are centred
+# 1.5625 um before a bump column and 4.6875 um after it, VSS straps 1.5625 um
+# after it and 4.6875 um before it. The deck allows M8 and M9 up to 2 um wide.
+# Sign-off's sheet resistance of M7 to M9 is that of M5 (about 0.4 ohm a
+# square), so the mesh needs most of those two layers: run r09, with 1.6 um
+# pairs every 25 um, read 3.3% of drop against the 2.4% limit. M7 straps lie
+# under every second M9 strap of each net, so that every M6 strap is fed
+# within 6.25 um and every M7 strap within 3.125 um.
 set bump_first  10.0
-set bump_pitch  50.0
-set mesh_pitch  [expr {$bump_pitch / 2.0}]
-set pair_offset 2.5
+set mesh_pitch  6.25
+set mesh_width  1.8
 set margin      $::env(CORE_MARGIN)
 
-foreach {layer width} {M7 0.544 M8 1.6 M9 1.6} {
+# pdngen places a strap's centre at the offset from the core's corner.
+set first_vdd [expr {$bump_first - $mesh_pitch / 4.0 - $mesh_pitch}]
+
+foreach {layer width pitch} [list M7 0.544 [expr {2.0 * $mesh_pitch}] \
+                                  M8 $mesh_width $mesh_pitch \
+                                  M9 $mesh_width $mesh_pitch] {
   add_pdn_stripe -grid core -layer $layer -width $width \
-    -spacing [expr {2.0 * $pair_offset - $width}] \
-    -pitch   $mesh_pitch \
-    -offset  [expr {$bump_first - $pair_offset - $width / 2.0 - $margin}] \
+    -spacing [expr {$mesh_pitch / 2.0 - $width}] \
+    -pitch   $pitch \
+    -offset  [expr {$first_vdd - $margin}] \
     -starts_with POWER
 }
 
-# M6 and M8 both run east to west, so narrow M7 straps under the M9 pairs
-# join them. The default via arrays above M6 break the cut spacing rules, so
+# M6 and M8 both run east to west, so the narrow M7 straps join them. The default via arrays above M6 break the cut spacing rules, so
 # those connections are given their cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -301,6 +301,52 @@ foreach inst [$block getInsts] {
 }
 result supplies [expr {$open_pins == 0}] "$open_pins supply pins unconnected"
 
+# The sign-off configuration feeds each rail at points on the M9 straps of
+# its own net under each bump. Every point must lie inside such a strap, or
+# the IR model would feed the wrong net or nothing.
+set config [open signoff/balloch_mls.toml]
+set text [read $config]
+close $config
+foreach net_name {VDD VSS} {
+  set boxes {}
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set points {}
+  set items -1
+  if {[regexp "sources\\.$net_name = \\\[(.*?\\\])\\\]" $text -> list]} {
+    set items  [regexp -all {\[} $list]
+    set points [regexp -all -inline {\["(M\d)", ([0-9.]+), ([0-9.]+)\]} $list]
+  }
+  set off {}
+  foreach {-> layer x y} $points {
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set found 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$layer eq "M9" && $px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend off "$layer $x $y"
+    }
+  }
+  set count [expr {[llength $points] / 4}]
+  result sources_$net_name [expr {$count > 0 && $count == $items && $off eq {}}] \
+    [expr {$count == 0 || $count != $items ? "sources.$net_name: $items items, $count read" :
+           "$count points, [llength $off] off an M9 strap of $net_name[expr {$off eq {} ? {} : ": [join [lrange $off 0 4] {, }]"}]"}]
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

@@ -30,7 +30,7 @@ step() {
 # The command exits 0 on an open verdict too, and only a pass signs off.
 full_signoff() {
   rm -rf build/signoff/full
-  signoff run signoff/balloch_mls.toml -j 8 --out build/signoff/full || return 1
+  signoff run signoff/balloch_mls.toml -j 12 --record --out build/signoff/full || return 1
   grep -q '^SIGNOFF PASS' "build/$suite/signoff.log"
 }
 

@@ -110,35 +110,56 @@ to_ns    = "peak_end_ns"
 macro_mw.fakeram_256x64 = 0.2
 
 # Bumps on a 50 um pitch, VDD and VSS in a checkerboard, the first row and
-# column 10 um inside the die. Each bump is a 16 um pad over the M9 strap of
-# its own net that runs under it, and meets that strap at five points of its
-# footprint, 4 um apart, from 8 um below the bump's centre to 8 um above.
-# With one point at each centre the sign-off IR model of run r09 fed each
-# VDD centre point only upward along its strap, to the M8 strap 21 um away,
-# not to the one 3 um below it, and read a VDD drop of 15.3% against 3.7% on
-# VSS (runs/r09_routed.rst).
+# column 10 um inside the die. Each bump is a 16 um pad over the M9 mesh,
+# where VDD and VSS straps of 1.8 um alternate every 3.125 um; it meets the
+# two straps of its own net that lie wholly under it at five points each,
+# 4 um apart, from 8 um below the bump's centre to 8 um above. The floorplan
+# check holds every point to an M9 strap of its net. Run r09 fed one strap a
+# bump and read 3.30% (VDD) and 3.47% (VSS) with 1.6 um pairs every 25 um,
+# and 15.3% with one point at each bump's centre (runs/r09_routed.rst).
+# Written by scripts/bump_sources.py from the bump array and the M9 mesh.
 sources.VDD = [
-  ["M9", 6.7, 2.0], ["M9", 6.7, 6.0], ["M9", 6.7, 10.0], ["M9", 6.7, 14.0], ["M9", 6.7, 18.0],
-  ["M9", 106.7, 2.0], ["M9", 106.7, 6.0], ["M9", 106.7, 10.0], ["M9", 106.7, 14.0], ["M9", 106.7, 18.0],
-  ["M9", 206.7, 2.0], ["M9", 206.7, 6.0], ["M9", 206.7, 10.0], ["M9", 206.7, 14.0], ["M9", 206.7, 18.0],
-  ["M9", 306.7, 2.0], ["M9", 306.7, 6.0], ["M9", 306.7, 10.0], ["M9", 306.7, 14.0], ["M9", 306.7, 18.0],
-  ["M9", 406.7, 2.0], ["M9", 406.7, 6.0], ["M9", 406.7, 10.0], ["M9", 406.7, 14.0], ["M9", 406.7, 18.0],
-  ["M9", 56.7, 52.0], ["M9", 56.7, 56.0], ["M9", 56.7, 60.0], ["M9", 56.7, 64.0], ["M9", 56.7, 68.0],
-  ["M9", 156.7, 52.0], ["M9", 156.7, 56.0], ["M9", 156.7, 60.0], ["M9", 156.7, 64.0], ["M9", 156.7, 68.0],
-  ["M9", 256.7, 52.0], ["M9", 256.7, 56.0], ["M9", 256.7, 60.0], ["M9", 256.7, 64.0], ["M9", 256.7, 68.0],
-  ["M9", 356.7, 52.0], ["M9", 356.7, 56.0], ["M9", 356.7, 60.0], ["M9", 356.7, 64.0], ["M9", 356.7, 68.0],
-  ["M9", 456.7, 52.0], ["M9", 456.7, 56.0], ["M9", 456.7, 60.0], ["M9", 456.7, 64.0], ["M9", 456.7, 68.0]]
+  ["M9", 8.4375, 2.0], ["M9", 8.4375, 6.0], ["M9", 8.4375, 10.0], ["M9", 8.4375, 14.0], ["M9", 8.4375, 18.0],
+  ["M9", 14.6875, 2.0], ["M9", 14.6875, 6.0], ["M9", 14.6875, 10.0], ["M9", 14.6875, 14.0], ["M9", 14.6875, 18.0],
+  ["M9", 108.4375, 2.0], ["M9", 108.4375, 6.0], ["M9", 108.4375, 10.0], ["M9", 108.4375, 14.0], ["M9", 108.4375, 18.0],
+  ["M9", 114.6875, 2.0], ["M9", 114.6875, 6.0], ["M9", 114.6875, 10.0], ["M9", 114.6875, 14.0], ["M9", 114.6875, 18.0],
+  ["M9", 208.4375, 2.0], ["M9", 208.4375, 6.0], ["M9", 208.4375, 10.0], ["M9", 208.4375, 14.0], ["M9", 208.4375, 18.0],
+  ["M9", 214.6875, 2.0], ["M9", 214.6875, 6.0], ["M9", 214.6875, 10.0], ["M9", 214.6875, 14.0], ["M9", 214.6875, 18.0],
+  ["M9", 308.4375, 2.0], ["M9", 308.4375, 6.0], ["M9", 308.4375, 10.0], ["M9", 308.4375, 14.0], ["M9", 308.4375, 18.0],
+  ["M9", 314.6875, 2.0], ["M9", 314.6875, 6.0], ["M9", 314.6875, 10.0], ["M9", 314.6875, 14.0], ["M9", 314.6875, 18.0],
+  ["M9", 408.4375, 2.0], ["M9", 408.4375, 6.0], ["M9", 408.4375, 10.0], ["M9", 408.4375, 14.0], ["M9", 408.4375, 18.0],
+  ["M9", 414.6875, 2.0], ["M9", 414.6875, 6.0], ["M9", 414.6875, 10.0], ["M9", 414.6875, 14.0], ["M9", 414.6875, 18.0],
+  ["M9", 58.4375, 52.0], ["M9", 58.4375, 56.0], ["M9", 58.4375, 60.0], ["M9", 58.4375, 64.0], ["M9", 58.4375, 68.0],
+  ["M9", 64.6875, 52.0], ["M9", 64.6875, 56.0], ["M9", 64.6875, 60.0], ["M9", 64.6875, 64.0], ["M9", 64.6875, 68.0],
+  ["M9", 158.4375, 52.0], ["M9", 158.4375, 56.0], ["M9", 158.4375, 60.0], ["M9", 158.4375, 64.0], ["M9", 158.4375, 68.0],
+  ["M9", 164.6875, 52.0], ["M9", 164.6875, 56.0], ["M9", 164.6875, 60.0], ["M9", 164.6875, 64.0], ["M9", 164.6875, 68.0],
+  ["M9", 258.4375, 52.0], ["M9", 258.4375, 56.0], ["M9", 258.4375, 60.0], ["M9", 258.4375, 64.0], ["M9", 258.4375, 68.0],
+  ["M9", 264.6875, 52.0], ["M9", 264.6875, 56.0], ["M9", 264.6875, 60.0], ["M9", 264.6875, 64.0], ["M9", 264.6875, 68.0],
+  ["M9", 358.4375, 52.0], ["M9", 358.4375, 56.0], ["M9", 358.4375, 60.0], ["M9", 358.4375, 64.0], ["M9", 358.4375, 68.0],
+  ["M9", 364.6875, 52.0], ["M9", 364.6875, 56.0], ["M9", 364.6875, 60.0], ["M9", 364.6875, 64.0], ["M9", 364.6875, 68.0],
+  ["M9", 458.4375, 52.0], ["M9", 458.4375, 56.0], ["M9", 458.4375, 60.0], ["M9", 458.4375, 64.0], ["M9", 458.4375, 68.0],
+  ["M9", 464.6875, 52.0], ["M9", 464.6875, 56.0], ["M9", 464.6875, 60.0], ["M9", 464.6875, 64.0], ["M9", 464.6875, 68.0]]
 sources.VSS = [
-  ["M9", 61.7, 2.0], ["M9", 61.7, 6.0], ["M9", 61.7, 10.0], ["M9", 61.7, 14.0], ["M9", 61.7, 18.0],
-  ["M9", 161.7, 2.0], ["M9", 161.7, 6.0], ["M9", 161.7, 10.0], ["M9", 161.7, 14.0], ["M9", 161.7, 18.0],
-  ["M9", 261.7, 2.0], ["M9", 261.7, 6.0], ["M9", 261.7, 10.0], ["M9", 261.7, 14.0], ["M9", 261.7, 18.0],
-  ["M9", 361.7, 2.0], ["M9", 361.7, 6.0], ["M9", 361.7, 10.0], ["M9", 361.7, 14.0], ["M9", 361.7, 18.0],
-  ["M9", 461.7, 2.0], ["M9", 461.7, 6.0], ["M9", 461.7, 10.0], ["M9", 461.7, 14.0], ["M9", 461.7, 18.0],
-  ["M9", 11.7, 52.0], ["M9", 11.7, 56.0], ["M9", 11.7, 60.0], ["M9", 11.7, 64.0], ["M9", 11.7, 68.0],
-  ["M9", 111.7, 52.0], ["M9", 111.7, 56.0], ["M9", 111.7, 60.0], ["M9", 111.7, 64.0], ["M9", 111.7, 68.0],
-  ["M9", 211.7, 52.0], ["M9", 211.7, 56.0], ["M9", 211.7, 60.0], ["M9", 211.7, 64.0], ["M9", 211.7, 68.0],
-  ["M9", 311.7, 52.0], ["M9", 311.7, 56.0], ["M9", 311.7, 60.0], ["M9", 311.7, 64.0], ["M9", 311.7, 68.0],
-  ["M9", 411.7, 52.0], ["M9", 411.7, 56.0], ["M9", 411.7, 60.0], ["M9", 411.7, 64.0], ["M9", 411.7, 68.0]]
+  ["M9", 55.3125, 2.0], ["M9", 55.3125, 6.0], ["M9", 55.3125, 10.0], ["M9", 55.3125, 14.0], ["M9", 55.3125, 18.0],
+  ["M9", 61.5625, 2.0], ["M9", 61.5625, 6.0], ["M9", 61.5625, 10.0], ["M9", 61.5625, 14.0], ["M9", 61.5625, 18.0],
+  ["M9", 155.3125, 2.0], ["M9", 155.3125, 6.0], ["M9", 155.3125, 10.0], ["M9", 155.3125, 14.0], ["M9", 155.3125, 18.0],
+  ["M9", 161.5625, 2.0], ["M9", 161.5625, 6.0], ["M9", 161.5625, 10.0], ["M9", 161.5625, 14.0], ["M9", 161.5625, 18.0],
+  ["M9", 255.3125, 2.0], ["M9", 255.3125, 6.0], ["M9", 255.3125, 10.0], ["M9", 255.3125, 14.0], ["M9", 255.3125, 18.0],
+  ["M9", 261.5625, 2.0], ["M9", 261.5625, 6.0], ["M9", 261.5625, 10.0], ["M9", 261.5625, 14.0], ["M9", 261.5625, 18.0],
+  ["M9", 355.3125, 2.0], ["M9", 355.3125, 6.0], ["M9", 355.3125, 10.0], ["M9", 355.3125, 14.0], ["M9", 355.3125, 18.0],
+  ["M9", 361.5625, 2.0], ["M9", 361.5625, 6.0], ["M9", 361.5625, 10.0], ["M9", 361.5625, 14.0], ["M9", 361.5625, 18.0],
+  ["M9", 455.3125, 2.0], ["M9", 455.3125, 6.0], ["M9", 455.3125, 10.0], ["M9", 455.3125, 14.0], ["M9", 455.3125, 18.0],
+  ["M9", 461.5625, 2.0], ["M9", 461.5625, 6.0], ["M9", 461.5625, 10.0], ["M9", 461.5625, 14.0], ["M9", 461.5625, 18.0],
+  ["M9", 5.3125, 52.0], ["M9", 5.3125, 56.0], ["M9", 5.3125, 60.0], ["M9", 5.3125, 64.0], ["M9", 5.3125, 68.0],
+  ["M9", 11.5625, 52.0], ["M9", 11.5625, 56.0], ["M9", 11.5625, 60.0], ["M9", 11.5625, 64.0], ["M9", 11.5625, 68.0],
+  ["M9", 105.3125, 52.0], ["M9", 105.3125, 56.0], ["M9", 105.3125, 60.0], ["M9", 105.3125, 64.0], ["M9", 105.3125, 68.0],
+  ["M9", 111.5625, 52.0], ["M9", 111.5625, 56.0], ["M9", 111.5625, 60.0], ["M9", 111.5625, 64.0], ["M9", 111.5625, 68.0],
+  ["M9", 205.3125, 52.0], ["M9", 205.3125, 56.0], ["M9", 205.3125, 60.0], ["M9", 205.3125, 64.0], ["M9", 205.3125, 68.0],
+  ["M9", 211.5625, 52.0], ["M9", 211.5625, 56.0], ["M9", 211.5625, 60.0], ["M9", 211.5625, 64.0], ["M9", 211.5625, 68.0],
+  ["M9", 305.3125, 52.0], ["M9", 305.3125, 56.0], ["M9", 305.3125, 60.0], ["M9", 305.3125, 64.0], ["M9", 305.3125, 68.0],
+  ["M9", 311.5625, 52.0], ["M9", 311.5625, 56.0], ["M9", 311.5625, 60.0], ["M9", 311.5625, 64.0], ["M9", 311.5625, 68.0],
+  ["M9", 405.3125, 52.0], ["M9", 405.3125, 56.0], ["M9", 405.3125, 60.0], ["M9", 405.3125, 64.0], ["M9", 405.3125, 68.0],
+  ["M9", 411.5625, 52.0], ["M9", 411.5625, 56.0], ["M9", 411.5625, 60.0], ["M9", 411.5625, 64.0], ["M9", 411.5625, 68.0]]
 
 # ------------------------------------------------------------------------------
 # Structure
