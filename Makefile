@@ -10,9 +10,11 @@ REPORTS       := $(OUT)/reports
 LOGS          := $(OUT)/logs
 KIT_LIBS      := build/kit
 THREADS       := 8
-# Detailed routing runs alone on the machine, so it takes more threads. The
-# count is part of its stamp, since the router's result depends on it.
-ROUTE_THREADS := 12
+# Detailed routing runs alone on the machine. The count is part of its stamp,
+# since the router's result depends on it. At 12 threads run r09 peaked at
+# 46.2 GB of the machine's 47 GB, and run r10, with 8,000 more hold buffers,
+# was killed for memory at 47.3 GB in its second pass.
+ROUTE_THREADS := 8
 
 RTL_FILES     := $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 SDC_FILES     := $(wildcard constraints/*.sdc)

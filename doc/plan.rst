@@ -2276,8 +2276,19 @@ west        163    ``s_axi_*``, ``tap_*``, ``scan_*``, ``test_mode``, ``aclk``,
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9
 mesh, fed from a 50 um bump array with VDD and VSS in a checkerboard, the first row and column
-10 um inside the die. The sign-off power sources are those bump positions, each on the M9 strap
-of its own net that runs under it.
+10 um inside the die.
+
+In sign-off's resistance model M7, M8 and M9 have about the sheet resistance of M5 (0.40 ohm a
+square), so the upper mesh must cover most of its two layers. M8 and M9 carry straps of 1.8 um,
+just under the 2 um width limit of the kit's rules, with VDD and VSS alternating every 3.125 um
+(58% of each layer). M7 straps of 0.544 um lie under every second M9 strap of each net, so that M8
+reaches M7 every 6.25 um and M7 reaches each M6 strap every 12.5 um. The first mesh, 1.6 um pairs
+every 25 um, read 3.30% of drop on VDD and 3.47% on VSS in run r09.
+
+Each bump is a 16 um pad. The sign-off power sources are five points, 4 um apart, on each of the
+two M9 straps of the bump's own net that lie wholly under its pad; scripts/bump_sources.py writes
+them from the bump array and the mesh, and the floorplan check fails if any point lies off an M9
+strap of its net.
 
 17.5 Clock trees
 ----------------
@@ -2286,7 +2297,9 @@ Each of clk, aclk and tck has a tree of its own, rooted at its pin. The clk pin 
 of the north edge, so its trunk reaches both band slices over the same length. The trees use SLVT
 buffers from BUFx4 to BUFx12, and their wires are estimated with the resistance of M5, on which
 the trunks run, rather than the platform's default. The 153 clock gates are sinks of the clk tree,
-each with its own subtree.
+each with its own subtree. A leaf cluster holds at most 16 registers within 30 um: in run r09 one
+BUFx12 drove 22 registers of a gated leaf net over 48 by 17 um, whose clock pins read 86 ps of slew
+at TT against the 60 ps limit.
 
 The SRAM clock pins are taken off the net before the tree is built, because the tree builder would
 otherwise balance them apart from the registers. Each pin (25 fF) is then driven by a BUFx4 of its
@@ -2300,16 +2313,24 @@ and timing is then repaired with the clocks propagated.
 Setup is repaired at the SS corner and hold at the FF corner, in one session with both corners
 loaded, after the tree and again on the global routes. The flow's constraints are those of the
 functional mode with scan enable released, so that hold repair also sees the shift paths from each
-scan cell to the next. The margins are 10 ps for setup and 8 ps for hold, on top of the 30 ps and
-10 ps of clock uncertainty and the 5% derates. Every switching port gets a BUFx4 beside its pin
-once the chains are stitched, so no port net is left to an internal driver.
+scan cell to the next. The margins are 10 ps for setup and 12 ps for hold, on top of the 30 ps and
+10 ps of clock uncertainty and the 5% derates, and repair_design keeps 10% of margin to the slew
+and capacitance limits. Every switching port gets a BUFx4 beside its pin once the chains are
+stitched, so no port net is left to an internal driver.
 
-The flow's constraints leave clk and tck asynchronous, and OpenSTA passes no clock through a clock
-gate whose test enable is held at 1, so neither the flow nor shift mode's constraints as read by
-OpenROAD time the paths from the MBIST signature slices into the TAP's data register, which
-sign-off times in shift mode. Run r09 missed hold there by up to 37.8 ps. The ECO stage
-(``flow/eco.tcl``) repairs hold on the routed database with shift mode's constraints and scan
-enable released; it is not yet part of the chain (runs/r09_routed.rst).
+The flow's constraints are stricter than the functional mode's in two places. Shift mode times
+clk, aclk and tck in phase, so the paths from the MBIST signature slices (clk) into the TAP's data
+register (tck) have a hold check there, which the functional mode's false path removes. OpenSTA
+also passes no clock through a clock gate whose test enable is held at 1, so shift mode's own
+constraints, read in OpenROAD, would leave those registers untimed. The flow therefore keeps the
+hold checks of both crossings; run r09, without them, missed hold there by up to 37.8 ps at FF.
+Every input's minimum delay is also 20 ps below zero in the flow, since r09's port inputs missed
+hold by 5.3 ps at FF where the flow had read them as met. The sign-off modes keep their minimum
+delay of 0.
+
+The ECO stage (``flow/eco.tcl``) repairs hold on the routed database with shift mode's constraints
+and scan enable released. Its one run stopped in detailed routing (runs/r09_routed.rst), and it is
+not part of the chain.
 
 17.7 Routing and layout views
 -----------------------------
@@ -2318,7 +2339,7 @@ Global routing reserves 50% of M2, 40% of M3, 30% of M4 and 20% of M5 to M7 for 
 router and the pin access of the dense ASAP7 cells. The rows are filled with decap cells and
 fillers before detailed routing, because the decaps carry M1 shapes of their own, and detailed
 routing must end with no violation. Pin access is computed once, by the detailed router, which
-runs with 12 threads against 8 for the other stages. The database, DEF and netlist are written before any
+runs with 8 threads like the other stages (at 12 it ran out of memory in run r10). The database, DEF and netlist are written before any
 extraction. The GDS is streamed from the DEF with the kit's cell layouts, and
 the SRAM remains an abstract without a layout.
 

@@ -3,14 +3,15 @@
 # Hold and slew repair on the routed database, with rerouting of what changed
 # ==============================================================================
 #
-# The flow repairs hold with its own constraints, the functional mode with
-# scan enable free, in which clk and tck are asynchronous. Shift mode times
-# every clock against every other at 10 ns, so the paths from the MBIST
-# result registers (clk) into the TAP's data register (tck) are timed there
-# and nowhere in the flow; the sign-off run of r09 found 199 hold misses at
+# Shift mode times every clock against every other at 10 ns, so the paths
+# from the MBIST result registers (clk) into the TAP's data register (tck)
+# have hold checks there. Up to run r09 the flow's own constraints left clk
+# and tck asynchronous, and the sign-off run of r09 found 199 hold misses at
 # the fast corner in shift mode, most of them such paths, and a few misses
 # of 0.2 to 5.3 ps on port inputs and serial inputs in every mode that the
-# flow's two-corner session had read as met. Hold is a same-edge check, so the shift
+# flow's two-corner session had read as met. The flow's constraints now keep
+# those hold checks and a stricter input minimum delay (flow/flow.sdc), so
+# this stage is a fallback. Hold is a same-edge check, so the shift
 # constraints time every hold path of the other modes too, and this stage
 # repairs hold with them, on parasitics extracted from the routed wires.
 #

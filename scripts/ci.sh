@@ -12,10 +12,21 @@ passed=0
 failed=0
 failures=""
 
+# Once the flow has failed, every later step of the sign-off suite needs its
+# final database, and make would start the flow again for each of them. They
+# are then counted as failed without running.
+flow_failed=0
+
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
+  if [ "$flow_failed" -eq 1 ]; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL: $name (not run: the flow failed)"
+    return
+  fi
   if "$@" > "build/$suite/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "pass: $name"
@@ -44,6 +55,7 @@ case "$suite" in
     ;;
   signoff)
     step flow            make final
+    case " $failures " in *" flow "*) flow_failed=1 ;; esac
     step signoff         full_signoff
     step scan_shift      make scan-shift
     step scan_shift_case make scan-shift-case
