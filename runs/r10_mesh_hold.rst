@@ -1,6 +1,6 @@
-======================================================================
+==========================================================================
 r10 Denser supply mesh, shift-mode hold in the flow, smaller clock leaves
-======================================================================
+==========================================================================
 
 Run r10 is ``make signoff`` (``scripts/ci.sh signoff``) on a fresh clone of commit 18a3e7f ("Denser
 M8/M9 mesh, shift-mode hold in the flow, smaller clock leaf clusters") with an empty build folder,
@@ -49,7 +49,10 @@ global route and repair           no overflow, 19.96% of the resources; before r
                                   scan-only ``scan_in[8]`` to ``u_tap.tap_tdo`` path
                                   (-159.4 ps, TNS the same); 5,815 s, of which about 90
                                   minutes in hold repair
-detailed route                    DRT_RESULT
+detailed route                    killed by the kernel for memory in its second pass: pass 1
+                                  ended with 32,296 violations (r09: 32,342) after 41
+                                  minutes, and at 30% of pass 2 the router held 47.3 GB of
+                                  the machine's 47 GB, 4,291 s into the stage (12 threads)
 ================================  ==========================================================
 
 The setup miss of the flow's sessions is again the path from ``scan_in[8]`` through the TAP's scan
@@ -60,4 +63,22 @@ the 10 ns shift period.
 Global routing's repair took 97 minutes against 19 in r09, almost all of it in hold repair of the
 new crossing checks and the input margin.
 
-STATUS_AT_LANDING
+What stopped, and what follows
+==============================
+
+The detailed router's memory was 45.2 GB at the start of its second pass and 47.3 GB at 30% of
+it, when the kernel ended it. r09 had peaked at 46.2 GB at the same thread count. The shape counts
+that the router reports per layer are within 2% of r09's (M1 3,984,816 against 3,910,298), so
+the denser mesh adds little to them; the 8,000 extra hold buffers of the flow's new hold checks
+and margins are the larger change. The route stage now runs with 8 threads (``ROUTE_THREADS``),
+which lowers the router's memory and lengthens its run.
+
+After the failed flow step, ``scripts/ci.sh signoff`` went on: the full ``signoff run`` failed for
+want of the final database (its bench, coverage and mutants passed), and ``make scan-shift``
+started the whole route again, because it depends on the GDS. That second route was stopped by
+hand. The suite now counts every step after a failed flow as failed without running it.
+
+Nothing of r10 was signed off: there is no routed database, no extraction, no timing, power, IR,
+DRC or LVS figure of r10. The r09 sign-off run (runs/r09_routed.rst) remains the latest, and its
+misses stay listed in ``signoff/pending``. The global-route database of r10 (``6_grt.odb``) is the
+input from which the route stage restarts.

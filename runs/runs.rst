@@ -7,7 +7,10 @@ the SS corner, with ideal clocks up to placement and propagated clocks from the 
 the flow's own session reports it. Hold is the worst hold slack at FF after repair. Overflow is
 that of global routing and DRC the count left by the detailed router. Area is the standard-cell
 area after the stage, where it was read. From r09 on, slack is that of the full sign-off run
-(extracted parasitics, every mode, SS, TT and FF), and area is that of placement.
+(extracted parasitics, every mode, SS, TT and FF), and area is that of placement. Run r10 has
+no sign-off run: its slack and hold are the flow's at global route, where the setup miss is the
+scan-only path from ``scan_in[8]`` to ``u_tap.tap_tdo``, and its detailed route was killed for
+memory in the second pass.
 
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
 Run    Window W          Stage reached      WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area (um2)  Record
@@ -22,6 +25,7 @@ r05    32                detailed place     -3.4        -3.4                    
 r06    32                clock tree         -707.6      -2,169.8     -76.4                                 r06_clock_trees.rst
 r07    32                clock tree         -72.9       -72.9        +6.5                                  r06_clock_trees.rst
 r08    32                global route       -47.5       -47.5        +5.8    0                             r06_clock_trees.rst
-r08a   32                detailed route     stopped (DRT-0255, 6 pins of one SRAM edge)                             r06_clock_trees.rst
+r08a   32                route, DRT-0255                                                                  r06_clock_trees.rst
 r09    32                GDS                +26.5       0            -37.8   0         0      19,412      r09_routed.rst
+r10    32                route, killed      -159.4      -159.4       +11.2   0                19,412      r10_mesh_hold.rst
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
