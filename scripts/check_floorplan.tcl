@@ -417,8 +417,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       scan   { set input [$inst findITerm SI] }
       lockup { set input [$inst findITerm D] }
       muxed  {
+        # The scan mux is an AO22 whose B side is the scan path. Timing repair
+        # may swap the commutative pins B1 (serial data) and B2 (scan enable),
+        # as it did on scan_mux_0 in run r11, so either pin may carry the data.
         set mux [$block findInst [lindex [chain_source [[$inst findITerm D] getNet]] 1]]
         set input [expr {$mux eq "NULL" ? "" : [$mux findITerm B1]}]
+        if {$mux ne "NULL" && $input ne "NULL" && [chain_source [$input getNet]] ne $expected} {
+          set input [$mux findITerm B2]
+        }
       }
       default { error "unknown chain cell kind $kind" }
     }
