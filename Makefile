@@ -14,6 +14,8 @@ THREADS       := 8
 # since the router's result depends on it. At 12 threads run r09 peaked at
 # 46.2 GB of the machine's 47 GB, and run r10, with 8,000 more hold buffers,
 # was killed for memory at 47.3 GB in its second pass.
+# Run r11 at 8 threads peaked at 47.75 GB all the same and finished only
+# with a swap file added to the machine (runs/r11_routed_mesh.rst).
 ROUTE_THREADS := 8
 
 RTL_FILES     := $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)

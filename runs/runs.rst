@@ -10,7 +10,8 @@ area after the stage, where it was read. From r09 on, slack is that of the full 
 (extracted parasitics, every mode, SS, TT and FF), and area is that of placement. Run r10 has
 no sign-off run: its slack and hold are the flow's at global route, where the setup miss is the
 scan-only path from ``scan_in[8]`` to ``u_tap.tap_tdo``, and its detailed route was killed for
-memory in the second pass.
+memory in the second pass. Run r11 is r10's build folder taken on from detailed routing, with 8
+router threads, and signed off.
 
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
 Run    Window W          Stage reached      WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area (um2)  Record
@@ -28,4 +29,5 @@ r08    32                global route       -47.5       -47.5        +5.8    0  
 r08a   32                route, DRT-0255                                                                  r06_clock_trees.rst
 r09    32                GDS                +26.5       0            -37.8   0         0      19,412      r09_routed.rst
 r10    32                route, killed      -159.4      -159.4       +11.2   0                19,412      r10_mesh_hold.rst
+r11    32                GDS                +27.2       0            -0.35   0         0      19,412      r11_routed_mesh.rst
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================

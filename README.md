@@ -14,65 +14,79 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Routed block](doc/layout.png)
 
-The picture shows M2 to M6 of the GDS of run r09 (`make picture`, scripts/layout_picture.py), 480.6
+The picture shows M2 to M6 of the GDS of run r11 (`make picture`, scripts/layout_picture.py), 480.6
 by 96.1 um, with the eight macros in a row across the middle; M1, the cell layers and the M7 to M9
 supply mesh are left out.
 
 ## Status
 
 The design is not signed off. The RTL, reference model and testbenches are complete and frozen
-(below). Run r09 took the frozen RTL through every stage to GDS (`make final`, commit 3458f75's
-flow) and the full `signoff run` in all four modes at SS, TT and FF was recorded on it
-(runs/r09_routed.rst, runs/signoff.csv). It ended SIGNOFF FAIL: 24 checks passed, and slack
-(hold only), electrical (one slew), clocks (clock slew at TT) and IR drop failed. Each miss is
-listed in `signoff/pending` with its figure and cause; the table below gives r09's figures, the
-latest that sign-off measured.
+(below). Run r11 (runs/r11_routed_mesh.rst) is the latest layout and sign-off: `make signoff` on
+commit 063772b, which took run r10's build folder (runs/r10_mesh_hold.rst, from an empty folder
+through global routing) on from detailed routing and then ran the full `signoff run` in all four
+modes at SS, TT and FF and the project's own checks. It ended SIGNOFF FAIL: 23 checks passed;
+slack, clocks and electrical are open on a few pins each, and ir failed only because its pending
+row was still there while the drop was met (VDD 1.33%, VSS 1.35%; the row is now removed). The
+misses left are listed in `signoff/pending` with their figures and causes:
 
-Commit 18a3e7f answers each of those misses in the flow: a denser M8/M9 mesh (1.8 um straps, VDD
-and VSS alternating every 3.125 um) with two own-net M9 straps and ten source points under each
-bump, hold checks of the clk and tck crossings and a 20 ps stricter input minimum delay in the
-flow's own constraints, clock leaf clusters of at most 16 registers within 30 um, and 10% slew
-margin in repair. Run r10 (runs/r10_mesh_hold.rst), the first `make signoff` from a clean
-checkout, reached global routing with no overflow, hold +11.2 ps and setup met on every endpoint
-but the scan-only `scan_in[8]` to `u_tap.tap_tdo` path, in the flow's own session. Its detailed
-route, at 12 threads, was killed for memory in the second pass (47.3 GB of 47), so r10 has no
-routed database and no sign-off figure. Detailed routing now runs with 8 threads. The ECO stage
-(flow/eco.tcl, `make eco`) is not in the chain to the GDS; its one run did not converge.
+- hold: one endpoint at FF, in every mode, by 0.35 ps (a scan serial input); r09 had -37.8 ps on
+  199 endpoints;
+- slew: the inputs of three output port buffers along the die's edge (worst 359.3 ps against
+  320 ps at SS) and three cell inputs by at most 1.6 ps;
+- clock slew at TT: 73 of 25,453 clock pins over 60 ps (worst 115.4 ps), on leaf nets of the TAP
+  data register's gated tck tree that span up to 59 um.
+
+Each needs a local repair on the routed database. The ECO stage (flow/eco.tcl, `make eco`) that is
+meant for it is not in the chain to the GDS; its one run, on r09, did not converge in detailed
+routing.
+
+The detailed router needed 47.75 GB at its peak in r11, more than the machine's memory, also at 8
+threads. The run was made with a 24 GB swap file added to the machine by hand (not part of the
+flow; see the record). Without it the route stage is killed for memory, as in r10. The design's
+size (listed as planned_size) is the likely cause: r10's 8,000 extra hold buffers raised the
+router's memory by about 2 GB over r09's at the same point, and the thread count changed little.
+
+Of the project's own checks in that suite, scan-shift and the damaged cases passed, four-state
+failed as listed (four_state_netlist), and check-final failed on its chain link item at
+`scan_mux_0`, whose commutative B pins timing repair had swapped. The check was corrected to
+accept the serial data on either B pin, a fifth broken case was added, and run by hand on r11's
+final database it then passed every item.
 
 RTL freeze was declared at commit 3a36348, the last commit that changed `rtl/`. It registers the
 AND of the two MBIST done flags before the TAP's synchronizer, after the crossing check of run r08
-found the combinational AND there; the crossing check passes on r09. From the freeze on, an RTL
+found the combinational AND there; the crossing check passes on r09 and r11. From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, named in its commit. The outline
 is fixed at a die of 480.600 by 96.120 um and a core of 478.440 by 93.960 um, the size that the
 54% starting utilization gave (doc/plan.rst, sections 17.1 and 21).
 
-The table compares the targets with the figures measured. Each figure names its run. "r09
-sign-off" is `signoff run signoff/balloch_mls.toml --record -j 12` on r09's final database and GDS.
+The table compares the targets with the figures measured. Each figure names its run. "r11
+sign-off" is `signoff run signoff/balloch_mls.toml --record -j 12` on r11's final database and GDS
+(runs/signoff.csv); r09's figures are in runs/r09_routed.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +26.5 ps (func SS) | r09 sign-off |
-| Hold, every mode, SS/TT/FF, extracted | >= 0 | -37.8 ps on 199 shift-mode endpoints at FF (clk into the TAP's data register); -5.3 ps on 20 endpoints at FF in the other modes (listed) | r09 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | one slew of 322.1 ps against 320 ps (listed) | r09 sign-off |
-| Clock slew at TT | <= 60 ps | 86.2 ps on 54 of 25,453 clock pins, one gated leaf net (listed) | r09 sign-off |
-| Static IR drop per rail | <= 2.4% at the workload's power | VDD 3.30%, VSS 3.47%, bumps fed over their footprint, first mesh (listed); the denser mesh of r10 has not been measured | r09, `--only power,ir` |
-| Power in the peak window | | 90.9 mW, SRAM estimate included | r09 sign-off |
-| Routing, DRC, LVS, grid, macros, placement | pass | pass (0 router violations; DRC on 98 of 490 windows; LVS with the SRAM as its LEF pins) | r09 sign-off |
-| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r09 sign-off |
-| Global route overflow | 0 | 0 (19.8% of resources used); r10: 0 (19.96%) | r09, r10 |
-| Detailed route violations | 0 | 0 after 7 passes, 630,843 um of wire; r10 killed for memory in pass 2 | r09, r10 |
-| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r09 sign-off bench |
-| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r09 sign-off bench |
-| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r09 sign-off bench |
-| Update latency, tracker idle | <= 16 cycles | 11 cycles | r09 sign-off bench |
-| RTL lines and branches covered | 90% each | pass; top bench alone 99.5% and 98.3% | r09 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | pass; 96.7% of all by the top bench alone | r09 sign-off |
-| Outline | 5:1 at 54% | 480.6 x 96.1 um, 55.7% placed, 60.0% final (fill left out) | r09, `make check-final` |
-| Size | about 48,000 cells | 117,849 cells after synthesis (W = 32), 144,945 in the final database besides fill (listed) | r09 |
-| Scan chains | 24, within 5% of the mean | 24, within 0.05%, 2 lockup latches, none ending on a synchronizer | r09, `make check-final` |
-| Scan shift of every chain, final netlist, 100 MHz | pass | pass; fails on the damaged case | r09, `make scan-shift scan-shift-case` |
-| SLVT share | <= 35% of cells | 9.1% of the final cells | r09, `make check-final` |
-| Clock insertion and skew, extracted, SS | | clk 279 to 429 ps (skew 150 ps) over 24,837 sinks, aclk 180 ps (3 ps), tck 323 to 399 ps (75 ps) | r09, `make clocks` |
+| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +27.2 ps at SS (func, capture and mbist), +163.7 ps at TT, +239.2 ps at FF | r11 sign-off |
+| Hold, every mode, SS/TT/FF, extracted | >= 0 | met at SS (+12.4 ps) and TT (+6.2 ps); at FF -0.35 ps on one endpoint in every mode, `u_band6.u_mbist.done` into a scan input (listed) | r11 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew: 6 pins over 320 ps at SS, worst 359.3 ps at an output port buffer's input, one pin at TT and FF (listed); capacitance met; neither Liberty nor the SDC limits fanout | r11 sign-off |
+| Clock slew at TT | <= 60 ps | 115.4 ps worst, 73 of 25,453 clock pins over, leaf nets of the TAP data register's gated tck tree (listed) | r11 sign-off |
+| Static IR drop per rail | <= 2.4% at the workload's power | VDD 1.33%, VSS 1.35%, 100 source points a rail under the bumps' pads | r11 sign-off |
+| Power in the peak window | | 86.2 mW, SRAM estimate included | r11 sign-off |
+| Routing, DRC, LVS, grid, macros, placement | pass | pass (0 router violations; DRC on 98 of 490 windows; LVS with the SRAM as its LEF pins) | r11 sign-off |
+| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r11 sign-off |
+| Global route overflow | 0 | 0 (19.96% of resources used) | r10 (the global route that r11 took on) |
+| Detailed route violations | 0 | 0 after 7 passes, 642,297 um of wire, 3 h 44 min at 8 threads, 47.75 GB peak (swap file added) | r11 |
+| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r11 sign-off bench |
+| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r11 sign-off bench |
+| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r11 sign-off bench |
+| Update latency, tracker idle | <= 16 cycles | 11 cycles | r11 sign-off bench |
+| RTL lines and branches covered | 90% each | pass; top bench alone 99.5% and 98.3% | r11 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | pass; 96.7% of all and 90.0% of the control draw by the top bench alone | r11 sign-off |
+| Outline | 5:1 at 54% | 480.6 x 96.1 um, 55.7% placed, 60.8% final (fill left out) | r11, `make check-final` |
+| Size | about 48,000 cells | 117,849 cells after synthesis (W = 32), 151,357 in the final database besides fill (listed) | r11 |
+| Scan chains | 24, within 5% of the mean | 24, within 0.05%, 2 lockup latches, none ending on a synchronizer; the link check failed on r11's final database at `scan_mux_0`, whose two commutative B pins timing repair had swapped; the check now accepts the serial data on either B pin and fails on a mux without it; rerun by hand on r11 after that change: pass | r11, `make check-final` |
+| Scan shift of every chain, final netlist, 100 MHz | pass | pass; fails on the damaged case | r11, `make scan-shift scan-shift-case` |
+| SLVT share | <= 35% of cells | 7.6% of the final cells (11,507 of 151,357) | r11, `make check-final` |
+| Clock insertion and skew, extracted, SS | | clk 301 to 438 ps (skew 137 ps) over 24,837 sinks, aclk 179 to 181 ps (2.5 ps), tck 318 to 415 ps (97 ps); at FF clk skew 113 ps | r11, `make clocks` |
 | Four-state simulation after reset | no unknown control output | RTL passes; the synthesized netlist reads `out5_tag` as unknown (listed) | `make four-state` |
 
 ## Use
@@ -85,7 +99,7 @@ It runs `signoff run signoff/balloch_mls.toml --only lock,design,bench,coverage,
 through scan stitching with the constraint check of every mode, `signoff run --early` on the
 stitched database, and the floorplan check, which also holds the scan chains, the macros' pins
 on their routing tracks and the sign-off IR sources on the M9 straps of their nets, together with
-its four deliberately broken cases. The IR sources in signoff/balloch_mls.toml are written by
+its five deliberately broken cases. The IR sources in signoff/balloch_mls.toml are written by
 scripts/bump_sources.py.
 
     make signoff
@@ -94,10 +108,12 @@ rebuilds everything from a clean checkout to GDS (`make final`), runs the full `
 and then the project's own checks: the scan-shift simulation of every chain of the final netlist
 and its damaged case, the four-state simulation after reset and its damaged case, the floorplan and
 chain check on the final database, and the clock report of insertion delay and skew at each corner.
-It takes hours and runs outside CI. Its steps were run one by one on r09 (flow 2 hours 53 minutes
-with the detailed router at 12 threads and a peak of 46 GB of memory, sign-off 59 minutes). Run
-r10 was the first `make signoff` from a clean checkout; it stopped in detailed routing for
-memory, so `make signoff` has not yet run to its end. After a failed flow step, the later steps
+It takes hours and runs outside CI. Run r10 started it from a clean checkout and an empty build
+folder and stopped in detailed routing for memory; run r11 ran it again on commit 063772b in that
+folder, where only detailed routing and what follows were redone (every earlier stage's stamp
+matched), and reached its end: detailed routing 3 hours 44 minutes at 8 threads with a 24 GB swap
+file added to the machine by hand (peak 47.75 GB), sign-off 63 minutes, own checks 17 minutes. A
+machine without the swap file stops in detailed routing. After a failed flow step, the later steps
 are counted as failed without running. Single stages are
 `make synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`, `route`, `eco` (not in
 the chain yet) and `final`,
