@@ -11,12 +11,14 @@ LOGS          := $(OUT)/logs
 KIT_LIBS      := build/kit
 THREADS       := 8
 # Detailed routing runs alone on the machine. The count is part of its stamp,
-# since the router's result depends on it. At 12 threads run r09 peaked at
-# 46.2 GB of the machine's 47 GB, and run r10, with 8,000 more hold buffers,
-# was killed for memory at 47.3 GB in its second pass.
-# Run r11 at 8 threads peaked at 47.75 GB all the same and finished only
-# with a swap file added to the machine (runs/r11_routed_mesh.rst).
-ROUTE_THREADS := 8
+# since the router's result depends on it.
+ROUTE_THREADS := 12
+# The router and the ECO round run on jemalloc. Under glibc's allocator the
+# router kept what it freed between its batches of workers, so its resident
+# memory grew from 4 GB after pin access to 47.75 GB in run r11, more than
+# the machine has, at 8 threads as at 12, and run r10 was killed for it
+# (runs/r11_routed_mesh.rst). jemalloc hands that memory back.
+ROUTE_MALLOC  := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 RTL_FILES     := $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 SDC_FILES     := $(wildcard constraints/*.sdc)
@@ -182,7 +184,9 @@ $(OUT)/stamp.route: $(OUT)/6_grt.odb FORCE
 	$(call stamp,flow/common.tcl flow/route.tcl $(OUT)/6_grt.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS)
 
 $(OUT)/7_route.odb: $(OUT)/stamp.route
-	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	@test -r $(ROUTE_MALLOC) || { echo "missing $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=background_thread:true \
+	  THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(LOGS)/7_route.log flow/route.tcl
 
 # The ECO round is not yet part of the chain: its first run stopped in
@@ -191,7 +195,9 @@ $(OUT)/stamp.eco: $(OUT)/7_route.odb FORCE
 	$(call stamp,flow/common.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_route.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
 
 $(OUT)/8_eco.odb: $(OUT)/stamp.eco
-	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	@test -r $(ROUTE_MALLOC) || { echo "missing $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=background_thread:true \
+	  THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(LOGS)/8_eco.log flow/eco.tcl
 
 $(OUT)/stamp.final: $(OUT)/7_route.odb FORCE
