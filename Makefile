@@ -67,8 +67,11 @@ export HOLD_MARGIN_PS  := 12
 # Slew and capacitance margin of repair_design, in percent: run r09 ended
 # with one port buffer's input 0.7% over the slew limit at sign-off.
 export SLEW_MARGIN_PCT := 10
-# Hold margin of the ECO on the routed database, in shift mode's constraints
-export ECO_HOLD_MARGIN_PS := 10
+# Hold margin of the ECO on the routed database, in shift mode's constraints.
+# The ECO times with sign-off's own extraction, so the margin covers only the
+# change that its edits bring; at 10 ps it would take several hundred
+# endpoints.
+export ECO_HOLD_MARGIN_PS := 3
 
 # Routing
 export LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
@@ -189,10 +192,19 @@ $(OUT)/7_route.odb: $(OUT)/stamp.route
 	  THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(LOGS)/7_route.log flow/route.tcl
 
-# The ECO round is not yet part of the chain: its first run stopped in
-# detailed routing (see runs/r09_routed.rst), so final still reads 7_route.
-$(OUT)/stamp.eco: $(OUT)/7_route.odb FORCE
-	$(call stamp,flow/common.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_route.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
+# The ECO round is not yet part of the chain, since no run of it has reached
+# the end of its detailed route (runs/r12_clean_jemalloc.rst), so final
+# still reads 7_route. It times the routed database with sign-off's
+# extraction of it, made by a sign-off run of its own on 7_route.
+ROUTE_SIGNOFF         := build/signoff/route
+export ECO_PARASITICS := $(ROUTE_SIGNOFF)/parasitics/SS.spef
+
+$(ECO_PARASITICS): $(OUT)/7_route.odb
+	rm -rf $(ROUTE_SIGNOFF)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=7_route -j $(THREADS) --out $(ROUTE_SIGNOFF)
+
+$(OUT)/stamp.eco: $(OUT)/7_route.odb $(ECO_PARASITICS) FORCE
+	$(call stamp,flow/common.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_route.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
 
 $(OUT)/8_eco.odb: $(OUT)/stamp.eco
 	@test -r $(ROUTE_MALLOC) || { echo "missing $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }

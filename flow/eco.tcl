@@ -1,125 +1,484 @@
 # ==============================================================================
 # eco.tcl
-# Hold and slew repair on the routed database, with rerouting of what changed
+# Local hold, slew and clock-leaf repair on the routed database
 # ==============================================================================
-#
-# Shift mode times every clock against every other at 10 ns, so the paths
-# from the MBIST result registers (clk) into the TAP's data register (tck)
-# have hold checks there. Up to run r09 the flow's own constraints left clk
-# and tck asynchronous, and the sign-off run of r09 found 199 hold misses at
-# the fast corner in shift mode, most of them such paths, and a few misses
-# of 0.2 to 5.3 ps on port inputs and serial inputs in every mode that the
-# flow's two-corner session had read as met. The flow's constraints now keep
-# those hold checks and a stricter input minimum delay (flow/flow.sdc), so
-# this stage is a fallback. Hold is a same-edge check, so the shift
-# constraints time every hold path of the other modes too, and this stage
-# repairs hold with them, on parasitics extracted from the routed wires.
-#
-# Status: not yet part of the flow's chain. Its first run on r09 repaired
-# hold (1,981 endpoints, 2,371 buffers, worst -37.8 ps before) and one slew,
-# destroyed the wires of 7,209 changed nets, refilled the rows and started
-# detailed routing, which read 1,102,859 violations 30% into its first pass
-# with the machine's memory full, and was stopped. The router evidently
-# rerouted nets that kept their wires; whether the guides of the untouched
-# nets or the refill over their M1 wires caused it was not found.
-#
-# The round follows the usual ECO order: extraction, fillers out, incremental
-# global route open, repair, legalization, the wires of every net whose pins
-# changed or moved destroyed, incremental global route closed, fillers back,
-# detailed route.
 
 set flow_corners {slow fast}
 source flow/common.tcl
 
 read_db $out/7_route.odb
-source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_flow_dont_use
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
-# One extraction with the platform's rules serves both corners; sign-off
-# reads minimum RC at the fast corner, which the hold margin covers.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/8_eco.spef
+# Sign-off extracts the routed database once and times every corner with
+# that one file, so the misses are found here as sign-off reads them.
 foreach corner $flow_corners {
-  read_spef -corner $corner $out/8_eco.spef
+  read_spef -corner $corner $::env(ECO_PARASITICS)
 }
-elapsed extraction
 
 set ::clock_tree_built 1
 read_checked_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 
-# Every clock gate's test enable is scan enable. Held at 1, it makes OpenSTA
-# pass no rising edge through the gate, which would leave the gated
-# registers (the MBIST signature slices, the TAP's data register) untimed
-# here while sign-off times them. Scan enable is therefore released, as in
-# the flow's own constraints, which also times the functional data inputs.
+# The kit's clock gate passes no rising edge in OpenSTA while its test enable
+# is held at 1, which would leave the gated registers untimed here. Scan
+# enable is released, so that they are timed as sign-off times them.
 unset_case_analysis [get_ports scan_en]
 
-proc slack_summary {file} {
-  set handle [open $file w]
-  puts $handle "setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-  close $handle
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  puts [exec cat $file]
+# Sign-off's slew limit is the kit's 320 ps; 310 leaves room for the new
+# wires. Clock slew is judged at TT (60 ps), which this session does not
+# load: 57 ps at the slow corner is about 50 ps at TT on these leaves.
+set hold_margin  $::env(ECO_HOLD_MARGIN_PS)
+set slew_limit   310
+set leaf_limit   57
+set leaf_reach   30
+set leaf_size    24
+set leaf_near    20
+
+set report [open $reports/8_eco.rpt w]
+proc note {text} {
+  puts $::report $text
+  puts "eco: $text"
 }
-slack_summary $reports/8_eco_before.rpt
-report_checks -path_delay min -group_path_count 5 > $reports/8_eco_hold_before.rpt
+
+proc um {value} {
+  format %.2f [expr {double($value) / $::dbu}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc place_centred {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc hold_slack {pin} {
+  get_property $pin slack_min
+}
 
 # ------------------------------------------------------------------------------
-# Repair
+# Misses as sign-off reads them
 # ------------------------------------------------------------------------------
 
-# Each net's pins and their instances' places, to find what repair changed
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
+# Slacks are kept by pin, as the timer's names and the database's differ in
+# their escapes.
+set exact [dict create]
+foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $hold_margin] {
+  if {![[$path pin] is_top_level_port]} {
+    dict set exact [$path pin] [sta::time_sta_ui [$path slack]]
   }
-  return $signatures
 }
+set hold_ends [dict keys $exact]
+note "[llength $hold_ends] hold endpoints under $hold_margin ps at the fast corner"
 
-set before [net_signatures $block]
-set cells_before [llength [$block getInsts]]
-
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
-detailed_placement
-check_placement -verbose
-elapsed repair
-
-set destroyed 0
-set after [net_signatures $block]
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+# Load pins over the slew limit, by net. Only cell pins are taken; an
+# output port's slew follows its budget load.
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach line [split $slew_text \n] {
+  if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+([0-9.]+)\s+-} $line -> name slew]} {
     continue
   }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict lappend slew_nets [$net getName] $iterm
+  note "slew $name $slew ps"
+}
+
+# ------------------------------------------------------------------------------
+# Clock leaves to split
+# ------------------------------------------------------------------------------
+
+# Register clock pins of a net, each with its instance's centre. Clock gates
+# are left out, as sign-off counts only registers.
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
+  }
+  return $sinks
+}
+
+# Sinks cut at the widest gap along the longer side until each group is
+# within reach and size.
+proc sink_groups {sinks reach size} {
+  if {[llength $sinks] <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span   [expr {max($width, $height)}]
+  if {$span <= $reach && [llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut [expr {[llength $sorted] / 2}]
+  if {$span > $reach} {
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+  }
+  concat [sink_groups [lrange $sorted 0 $cut-1] $reach $size] \
+         [sink_groups [lrange $sorted $cut end] $reach $size]
+}
+
+proc group_centre {group} {
+  set count [llength $group]
+  list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / $count}] \
+       [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / $count}]
+}
+
+# A leaf whose driver is far from a compact group of registers keeps its
+# level: the driver moves to them. A group near the driver stays on it.
+# Any other group gets a buffer of its own under the driver.
+set leaf_plan {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks [register_sinks $net]
+  if {![llength $sinks]} {
+    continue
+  }
+  set worst 0
+  foreach sink $sinks {
+    set worst [expr {max($worst, [get_property [sta::find_pin [[lindex $sink 0] getName]] slew_max])}]
+  }
+  if {$worst <= $leaf_limit} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set groups [sink_groups $sinks [expr {$leaf_reach * $dbu}] $leaf_size]
+  set tree_node 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      continue
+    }
+    foreach pin [[$iterm getInst] getITerms] {
+      set next [$pin getNet]
+      if {[$pin isOutputSignal] && $next ne "NULL" && [llength [$next getITerms]] > 1} {
+        set tree_node 1
+      }
+    }
+  }
+  lassign [centre $driver] driver_x driver_y
+  set actions {}
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $leaf_near * $dbu} {
+      lappend actions [list keep $group]
+    } elseif {[llength $groups] == 1 && !$tree_node} {
+      lappend actions [list move $group]
+    } else {
+      lappend actions [list buffer $group]
+    }
+  }
+  lappend leaf_plan [list $net $driver [format %.1f $worst] $actions]
+}
+
+# ------------------------------------------------------------------------------
+# Timing of the changes
+# ------------------------------------------------------------------------------
+
+# The edited nets have no extracted parasitics. Each endpoint that an edit
+# can reach is judged by sign-off's slack plus the change that placement
+# estimates give it, with clock wires on M5 as the tree was built.
+set watched [dict create]
+foreach pin $hold_ends {
+  dict set watched $pin 1
+}
+foreach leaf $leaf_plan {
+  foreach action [lindex $leaf 3] {
+    if {[lindex $action 0] eq "keep"} {
+      continue
+    }
+    foreach sink [lindex $action 1] {
+      set inst [[lindex $sink 0] getInst]
+      set cell [get_cells [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+          dict set watched [sta::find_pin [$iterm getName]] 1
+        }
+      }
+      foreach path [sta::find_timing_paths -from $cell -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max [expr {$hold_margin + 40}]] {
+        if {![[$path pin] is_top_level_port]} {
+          dict set watched [$path pin] 1
+        }
+      }
+    }
   }
 }
-puts "eco: $destroyed routed nets changed, [expr {[llength [$block getInsts]] - $cells_before}] cells more"
+foreach pin [dict keys $watched] {
+  if {![dict exists $exact $pin]} {
+    dict set exact $pin [hold_slack $pin]
+  }
+}
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set estimate_before [dict create]
+foreach pin [dict keys $watched] {
+  dict set estimate_before $pin [hold_slack $pin]
+}
+elapsed timing
+
+proc predicted {pin} {
+  set values [list [dict get $::exact $pin] [hold_slack $pin] [dict get $::estimate_before $pin]]
+  foreach value $values {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return 1e9
+    }
+  }
+  lassign $values exact now before
+  expr {$exact + $now - $before}
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+
+set changed {}
+
+# Clock leaves
+foreach leaf $leaf_plan {
+  lassign $leaf net driver worst actions
+  note "clock [$net getName] [llength [register_sinks $net]] registers, worst slew $worst ps, driver [$driver getName]"
+  foreach action $actions {
+    lassign $action kind group
+    lassign [group_centre $group] x y
+    set place "([um $x], [um $y])"
+    switch $kind {
+      keep {
+        note "  [llength $group] registers stay on the driver"
+      }
+      move {
+        place_centred $driver $x $y
+        lappend changed $driver
+        note "  driver moved to the [llength $group] registers at $place"
+      }
+      buffer {
+        set cell [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+        insert_buffer -buffer_cell $cell -load_pins [lmap sink $group {get_pins [[lindex $sink 0] getName]}] \
+          -location [list [um $x] [um $y]] -buffer_name eco_clock_ -net_name eco_clock_net_
+        set branch [[lindex $group 0 0] getNet]
+        $branch setSigType CLOCK
+        set buffer [[$branch getFirstOutput] getInst]
+        place_centred $buffer $x $y
+        lappend changed $buffer
+        note "  [$buffer getName] $cell for [llength $group] registers at $place"
+      }
+    }
+  }
+}
+
+# Slew: a buffer midway between the driver and the loads over the limit
+dict for {name iterms} $slew_nets {
+  set net [$block findNet $name]
+  lassign [centre [[$net getFirstOutput] getInst]] driver_x driver_y
+  set loads [lmap iterm $iterms {list $iterm {*}[centre [$iterm getInst]]}]
+  lassign [group_centre $loads] x y
+  set x [expr {($x + $driver_x) / 2}]
+  set y [expr {($y + $driver_y) / 2}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
+    -location [list [um $x] [um $y]] -buffer_name eco_slew_ -net_name eco_slew_net_
+  set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  place_centred $buffer $x $y
+  lappend changed $buffer
+  note "slew $name: [$buffer getName] for [llength $iterms] loads at ([um $x], [um $y])"
+}
+
+# Hold: delay cells at the endpoints that sign-off's slack and the estimated
+# change leave under the margin, a round at a time.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set short {}
+  foreach pin [dict keys $watched] {
+    if {[predicted $pin] < $hold_margin} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [centre $inst] x y
+    note "hold round $round: [get_full_name $pin] [format %.1f [predicted $pin]] ps"
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [um $x] [um $y]] -buffer_name eco_hold_ -net_name eco_hold_net_
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    place_centred $buffer $x $y
+    lappend changed $buffer
+  }
+}
+estimate_parasitics -placement
+foreach pin [dict keys $watched] {
+  if {[predicted $pin] < $hold_margin + 5} {
+    note "hold after edits: [get_full_name $pin] [format %.1f [predicted $pin]] ps"
+  }
+}
+dict for {name iterms} $slew_nets {
+  foreach iterm $iterms {
+    note "slew after edits: [$iterm getName] [format %.1f [get_property [sta::find_pin [$iterm getName]] slew_max]] ps (estimate)"
+  }
+}
+elapsed edits
+
+# ------------------------------------------------------------------------------
+# Placement of the changed cells
+# ------------------------------------------------------------------------------
+
+# Fill and decaps are taken out only where a changed cell lands, a few sites
+# either side in its own row and the rows next to it, so that legalization
+# finds room there and nowhere else. Every other cell is locked meanwhile.
+proc fill_near {block boxes} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set changed [lsort -unique $changed]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Where the logic is dense the first clearing leaves too little room, so it
+# widens until legalization succeeds.
+set removed 0
+set cleared {}
+foreach {reach rows} {2 1 5 2 10 3} {
+  set areas {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach * $dbu}] [expr {[$box yMin] - $rows * $row_height}] \
+                        [expr {[$box xMax] + $reach * $dbu}] [expr {[$box yMax] + $rows * $row_height}]]
+  }
+  foreach inst [fill_near $block $areas] {
+    set box [$inst getBBox]
+    lappend cleared [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  if {![catch {detailed_placement} message]} {
+    break
+  }
+  if {$reach == 10} {
+    error $message
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Fill that a legalized cell still overlaps goes too.
+set areas {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [fill_near $block $areas] {
+  set box [$inst getBBox]
+  lappend cleared [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbInst_destroy $inst
+  incr removed
+}
+note "[llength $changed] cells placed, $removed fill and decap cells removed"
+elapsed detailed_placement
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+set destroyed 0
+foreach net [lsort -unique $touched] {
+  incr destroyed [destroy_wire $net]
+}
+note "$destroyed routed nets changed"
+
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 elapsed global_route
 
@@ -127,24 +486,134 @@ elapsed global_route
 # Fill and detailed route
 # ------------------------------------------------------------------------------
 
-# As in the route stage, the rows are filled again before the router runs.
-place_row_fill
+# The gaps that the removed fill left are filled once the router is done,
+# with fillers only, widest first and of the threshold voltage of the cell
+# to their left. Decaps would bring M1 shapes next to routed pins, and new
+# cells made before the router ran stopped it with DRT-0106 on this database,
+# once through place_row_fill and once through this proc.
+proc fill_gaps {block areas} {
+  set db [ord::get_db]
+  set rows [$block getRows]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set bottom [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+  set row_at [dict create]
+  foreach row $rows {
+    dict set row_at [expr {([[$row getBBox] yMin] - $bottom) / $row_height}] $row
+  }
 
-detailed_route \
-  -output_drc $reports/8_eco_drc.rpt \
-  -verbose 1
+  # Each touched row with the x ranges to fill in it
+  set ranges [dict create]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    foreach row $rows {
+      set box [$row getBBox]
+      if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        dict lappend ranges [expr {([$box yMin] - $bottom) / $row_height}] \
+          [list [expr {max($x0 - 20 * $site_width, [$box xMin])}] [expr {min($x1 + 20 * $site_width, [$box xMax])}]]
+      }
+    }
+  }
+
+  # Cells of the touched rows
+  set occupants [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first [expr {([$box yMin] - $bottom) / $row_height}]
+    set last  [expr {([$box yMax] - $bottom - 1) / $row_height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      if {[dict exists $ranges $index]} {
+        dict lappend occupants $index [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+      }
+    }
+  }
+
+  set added 0
+  dict for {index spans} $ranges {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span from to
+      if {[llength $merged] && $from <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($to, [lindex $merged end 1])}]
+      } else {
+        lappend merged $span
+      }
+    }
+    set spans $merged
+    set row [dict get $row_at $index]
+    set orient [$row getOrient]
+    set y [[$row getBBox] yMin]
+    set cells [lsort -integer -index 0 [expr {[dict exists $occupants $index] ? [dict get $occupants $index] : {}}]]
+    foreach span $spans {
+      lassign $span from to
+      set cursor $from
+      set vt L
+      foreach cell [concat $cells [list [list $to $to {}]]] {
+        lassign $cell left right master
+        if {$right <= $cursor && $left < $cursor} {
+          set vt [expr {[string match *_SL $master] ? "SL" : "L"}]
+          continue
+        }
+        set gap_end [expr {min($left, $to)}]
+        while {$gap_end - $cursor >= $site_width} {
+          foreach name {FILLER FILLERxp5} {
+            set fill [$db findMaster ${name}_ASAP7_75t_$vt]
+            if {[$fill getWidth] <= $gap_end - $cursor} {
+              break
+            }
+          }
+          set inst [odb::dbInst_create $block $fill eco_fill_[incr ::fill_count]]
+          $inst setOrient $orient
+          $inst setLocation $cursor $y
+          $inst setPlacementStatus PLACED
+          set cursor [expr {$cursor + [$fill getWidth]}]
+          incr added
+        }
+        if {$left >= $to} {
+          break
+        }
+        set cursor [expr {max($cursor, $right)}]
+        if {$master ne ""} {
+          set vt [expr {[string match *_SL $master] ? "SL" : "L"}]
+        }
+      }
+    }
+  }
+  return $added
+}
+
+# An ECO route on a routed block can stop on a pin without an access point
+# (DRT-1231) on a net that kept its wire. That net's wire goes too, and the
+# router runs again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/8_eco_drc.rpt \
+      -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {DRT-1231} $message] || ![regexp {for (\S+)/([^/\s(]+)} $message -> inst_name pin_name]} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  note "detailed route stopped at $inst_name/$pin_name: wire of [$net getName] destroyed"
+  destroy_wire $net
+}
 elapsed detailed_route
 
+set fill_count 0
+set added [fill_gaps $block $cleared]
+global_connect
+check_placement -verbose
+note "$added fillers added"
 
 write_db $out/8_eco.odb
-
-# The estimate after the round, on the new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/8_eco_after.spef
-foreach corner $flow_corners {
-  read_spef -corner $corner $out/8_eco_after.spef
-}
-slack_summary $reports/8_eco_after.rpt
+close $report
 
 set violations [detailed_route_num_drvs]
 puts "eco detailed route violations: $violations"
