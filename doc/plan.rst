@@ -2339,11 +2339,12 @@ Global routing reserves 50% of M2, 40% of M3, 30% of M4 and 20% of M5 to M7 for 
 router and the pin access of the dense ASAP7 cells. The rows are filled with decap cells and
 fillers before detailed routing, because the decaps carry M1 shapes of their own, and detailed
 routing must end with no violation. Pin access is computed once, by the detailed router, which
-runs with 8 threads like the other stages (at 12 it ran out of memory in run r10). The thread
-count hardly changes its memory: in run r11, at 8 threads, it peaked at 47.75 GB, above the
-machine's 47.2 GB, and finished only with a swap file added to the machine by hand. The router's
-memory follows the cell count, so the design's size (151,357 cells in the final database of run r11, fill left out,
-against the 48,000 planned) is what has to come down. The database, DEF and netlist are written
+runs with 12 threads and with jemalloc as its allocator. The router works on one batch of regions
+at a time and frees their data at the batch's end. Under glibc's allocator that memory stayed
+with the process, and the router reached 47.75 GB in run r11, above the machine's 47.2 GB. With
+jemalloc the memory is handed back, and the peak is that of the largest batch: 43.8 GB in
+run r12. The thread count hardly changes it, and the design's size (151,357 cells in the final
+database of run r11, fill left out, against the 48,000 planned) sets it. The database, DEF and netlist are written
 before any extraction. The GDS is streamed from the DEF with the kit's cell layouts, and
 the SRAM remains an abstract without a layout.
 

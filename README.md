@@ -21,7 +21,7 @@ supply mesh are left out.
 ## Status
 
 The design is not signed off. The RTL, reference model and testbenches are complete and frozen
-(below). Run r11 (runs/r11_routed_mesh.rst) is the latest layout and sign-off: `make signoff` on
+(below). Run r11 (runs/r11_routed_mesh.rst) is the latest sign-off: `make signoff` on
 commit 063772b, which took run r10's build folder (runs/r10_mesh_hold.rst, from an empty folder
 through global routing) on from detailed routing and then ran the full `signoff run` in all four
 modes at SS, TT and FF and the project's own checks. It ended SIGNOFF FAIL: 23 checks passed;
@@ -37,14 +37,18 @@ misses left are listed in `signoff/pending` with their figures and causes:
   data register's gated tck tree that span up to 59 um.
 
 Each needs a local repair on the routed database. The ECO stage (flow/eco.tcl, `make eco`) that is
-meant for it is not in the chain to the GDS; its one run, on r09, did not converge in detailed
-routing.
+meant for it is not in the chain to the GDS. It now makes targeted edits (clock leaves split or
+their drivers moved, a buffer on each slew net, delay cells on the hold endpoints); its first trial
+on r11's database placed 52 cells and was stopped in the router's pin access, so it has no result.
 
-The detailed router needed 47.75 GB at its peak in r11, more than the machine's memory, also at 8
-threads. The run was made with a 24 GB swap file added to the machine by hand (not part of the
-flow; see the record). Without it the route stage is killed for memory, as in r10. The design's
-size (listed as planned_size) is the likely cause: r10's 8,000 extra hold buffers raised the
-router's memory by about 2 GB over r09's at the same point, and the thread count changed little.
+Run r12 (runs/r12_clean_jemalloc.rst) is `make signoff` on commit f50f9c6 from a clean checkout,
+with empty build and home folders, on the machine as given (no swap space). Under glibc's
+allocator the detailed router kept the memory that it freed after each batch of regions, so it
+needed 47.75 GB in r11, more than the machine has. The route stage now preloads jemalloc, which
+hands that memory back, and r12's router peaked at 43.8 GB by its own report. The flow reached the GDS
+after 5 hours 11 minutes, with a final DEF and netlist byte-identical to r11's. The run was stopped
+in its sign-off step, so `make signoff` has still not run to its end in one invocation,
+and r11's sign-off figures below stand for r12's layout.
 
 Of the project's own checks in that suite, scan-shift and the damaged cases passed, four-state
 failed as listed (four_state_netlist), and check-final failed on its chain link item at
@@ -74,7 +78,7 @@ sign-off" is `signoff run signoff/balloch_mls.toml --record -j 12` on r11's fina
 | Routing, DRC, LVS, grid, macros, placement | pass | pass (0 router violations; DRC on 98 of 490 windows; LVS with the SRAM as its LEF pins) | r11 sign-off |
 | Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r11 sign-off |
 | Global route overflow | 0 | 0 (19.96% of resources used) | r10 (the global route that r11 took on) |
-| Detailed route violations | 0 | 0 after 7 passes, 642,297 um of wire, 3 h 44 min at 8 threads, 47.75 GB peak (swap file added) | r11 |
+| Detailed route violations | 0 | 0 after 7 passes, 642,297 um of wire; r12 from a clean checkout: 2 h 51 min at 12 threads, 43.8 GB peak, no swap space | r11, r12 |
 | 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r11 sign-off bench |
 | 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r11 sign-off bench |
 | Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r11 sign-off bench |
@@ -108,19 +112,18 @@ rebuilds everything from a clean checkout to GDS (`make final`), runs the full `
 and then the project's own checks: the scan-shift simulation of every chain of the final netlist
 and its damaged case, the four-state simulation after reset and its damaged case, the floorplan and
 chain check on the final database, and the clock report of insertion delay and skew at each corner.
-It takes hours and runs outside CI. Run r10 started it from a clean checkout and an empty build
-folder and stopped in detailed routing for memory; run r11 ran it again on commit 063772b in that
-folder, where only detailed routing and what follows were redone (every earlier stage's stamp
-matched), and reached its end: detailed routing 3 hours 44 minutes at 8 threads with a 24 GB swap
-file added to the machine by hand (peak 47.75 GB), sign-off 63 minutes, own checks 17 minutes. A
-machine without the swap file stops in detailed routing. After a failed flow step, the later steps
+It takes about 6 h 30 min and runs outside CI. Run r12 ran it on commit f50f9c6 from a clean
+checkout through the GDS in 5 h 11 min (global route 1 h 43 min, detailed route 2 h 51 min at 12
+threads, peak 43.8 GB) and was stopped in sign-off. After a failed flow step, the later steps
 are counted as failed without running. Single stages are
 `make synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`, `route`, `eco` (not in
-the chain yet) and `final`,
+the chain yet; it takes sign-off's extraction of `7_route` from a sign-off run of its own) and `final`,
 each redone only when the content of its inputs or settings changed.
 
 ## Tools
 
 The flow uses Yosys with its built-in read_slang, OpenROAD, OpenSTA, KLayout, Verilator and Icarus Verilog,
-with the ASAP7 platform of OpenROAD-flow-scripts read where it is installed. Sign-off is the
+with the ASAP7 platform of OpenROAD-flow-scripts read where it is installed. The route and ECO
+stages run OpenROAD with jemalloc preloaded (Debian package libjemalloc2, which `.ci/run` installs)
+and fail without it. Sign-off is the
 installed `signoff` command, which the project needs and does not contain.
