@@ -16,7 +16,10 @@ byte-identical to r11's. It was stopped in sign-off, which then ran in a later
 invocation in the same folder and read r11's figures. Run r13 is a trial of the clock-tree and
 global-route stages on r12's stitched database with the hold repair changed, and its slack and
 hold are the flow's at global route. Run r14 is the ECO round on r12's routed database, whose
-detailed route did not finish.
+detailed route did not finish. Run r15 is a clean ``make signoff`` of r13's flow in one
+invocation. Run r16 is a trial of the clock-tree and global-route stages on r12's stitched
+database with wide clock nets split and a 30% slew margin, and its slack and hold are the flow's
+at global route.
 
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
 Run    Window W          Stage reached      WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area (um2)  Record
@@ -38,4 +41,6 @@ r11    32                GDS                +27.2       0            -0.35   0  
 r12    32                GDS                +27.2       0            -0.35   0         0      19,412      r12_clean_jemalloc.rst
 r13    32                global route       -102.3      -102.3       +12.0   0                19,412      r13_grt_hold.rst
 r14    32                ECO, stopped                                                                     r14_eco_route.rst
+r15    32                GDS                +27.7       0            +2.0    0         0      19,412      r15_clean_signoff.rst
+r16    32                global route       -58.7       -58.7        +12.0   0                19,412      r16_clock_leaves.rst
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
