@@ -65,9 +65,15 @@ export CTS_CLUSTER_SIZE     := 16
 export CTS_CLUSTER_DIAMETER := 30
 export SETUP_MARGIN_PS := 10
 export HOLD_MARGIN_PS  := 12
-# Slew and capacitance margin of repair_design, in percent: run r09 ended
-# with one port buffer's input 0.7% over the slew limit at sign-off.
-export SLEW_MARGIN_PCT := 10
+# Slew and capacitance margins of repair_design, in percent. On run r12's
+# placement the flow's estimate put the three port-buffer inputs that
+# sign-off found over the 320 ps limit at 243 to 277 ps, against 328 to
+# 359 ps from sign-off's extraction of the routed wires: 1.30 to 1.41 times
+# more. A 30% slew margin (224 ps) covers that ratio; 390 input pins of
+# r12's global-route database lay above it on the same estimate. Capacitance
+# was met with room at sign-off and keeps its 10%.
+export SLEW_MARGIN_PCT := 30
+export CAP_MARGIN_PCT  := 10
 # Hold margin of the ECO on the routed database, in shift mode's constraints.
 # The ECO times with sign-off's own extraction, so the margin covers only the
 # change that its edits bring; at 10 ps it would take several hundred
@@ -173,13 +179,13 @@ $(OUT)/4_stitch.odb: $(OUT)/stamp.stitch
 	$(TIMED) $(OPENROAD) -log $(LOGS)/4_stitch.log flow/scan_stitch.tcl
 
 $(OUT)/stamp.cts: $(OUT)/4_stitch.odb FORCE
-	$(call stamp,flow/common.tcl flow/flow.sdc flow/cts.tcl $(SDC_FILES) $(OUT)/4_stitch.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS SETUP_MARGIN_PS SLEW_MARGIN_PCT)
+	$(call stamp,flow/common.tcl flow/clock_groups.tcl flow/flow.sdc flow/cts.tcl $(SDC_FILES) $(OUT)/4_stitch.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS SETUP_MARGIN_PS SLEW_MARGIN_PCT CAP_MARGIN_PCT)
 
 $(OUT)/5_cts.odb: $(OUT)/stamp.cts
 	$(TIMED) $(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
 
 $(OUT)/stamp.grt: $(OUT)/5_cts.odb FORCE
-	$(call stamp,flow/common.tcl flow/flow.sdc flow/grt.tcl $(SDC_FILES) $(OUT)/5_cts.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS HOLD_MARGIN_PS SETUP_MARGIN_PS SLEW_MARGIN_PCT)
+	$(call stamp,flow/common.tcl flow/flow.sdc flow/grt.tcl $(SDC_FILES) $(OUT)/5_cts.odb,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS HOLD_MARGIN_PS SETUP_MARGIN_PS SLEW_MARGIN_PCT CAP_MARGIN_PCT)
 
 $(OUT)/6_grt.odb: $(OUT)/stamp.grt
 	$(TIMED) $(OPENROAD) -log $(LOGS)/6_grt.log flow/grt.tcl
@@ -205,7 +211,7 @@ $(ECO_PARASITICS): $(OUT)/7_route.odb
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=7_route -j $(THREADS) --out $(ROUTE_SIGNOFF)
 
 $(OUT)/stamp.eco: $(OUT)/7_route.odb $(ECO_PARASITICS) FORCE
-	$(call stamp,flow/common.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_route.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
+	$(call stamp,flow/common.tcl flow/clock_groups.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_route.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
 
 $(OUT)/8_eco.odb: $(OUT)/stamp.eco
 	@test -r $(ROUTE_MALLOC) || { echo "missing $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }

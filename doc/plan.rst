@@ -2301,9 +2301,22 @@ each with its own subtree. A leaf cluster holds at most 16 registers within 30 u
 BUFx12 drove 22 registers of a gated leaf net over 48 by 17 um, whose clock pins read 86 ps of slew
 at TT against the 60 ps limit.
 
+The tree builder keeps the cluster size but not the diameter where the sinks are sparse. The TAP's
+data register, whose 513 bits sit beside the logic that they capture along the whole die, had a
+leaf of 16 registers in three groups between x = 101 and 339 um in run r12, and legalisation left
+three leaf drivers of the ring buffer's gated clock about 45 um from their registers. Of the 74
+clock pins over 60 ps at TT in r12's sign-off extraction, all lay on nets of these two kinds. Once
+the tree is built, every buffer-driven clock net with register loads is therefore cut at its widest
+gaps into groups no wider than 30 um. A net with one group gets its driver moved to the group when
+it stands more than 10 um away; a net with several gets a buffer of the driver's size at each
+group, so that all of its loads keep one depth below the driver.
+
 The SRAM clock pins are taken off the net before the tree is built, because the tree builder would
-otherwise balance them apart from the registers. Each pin (25 fF) is then driven by a BUFx4 of its
-own, hung on the tree net one level above the nearest leaf of the register tree. The constraints
+otherwise balance them apart from the registers. Each pin (25 fF) is then driven by a BUFx8 of its
+own, placed beside the pin just outside the macro and hung on the tree net one level above the
+nearest leaf of the register tree. Until run r16 the buffer was a BUFx4 halfway between the macro's
+origin and the leaf driver, up to 40 um from the pin at the macro's top corner, and r12's
+extraction gave the SRAM clock pins 76 to 121 ps of slew at TT. The constraints
 are read again on the built tree, so that the port budgets count from the mean register arrival,
 and timing is then repaired with the clocks propagated.
 
@@ -2320,8 +2333,10 @@ changed nets are routed in one incremental route, and a second repair on global-
 takes what is left. In run r13 this cut timing repair at global route from 5,828 s to 304 s. The flow's constraints are those of the
 functional mode with scan enable released, so that hold repair also sees the shift paths from each
 scan cell to the next. The margins are 10 ps for setup and 12 ps for hold, on top of the 30 ps and
-10 ps of clock uncertainty and the 5% derates, and repair_design keeps 10% of margin to the slew
-and capacitance limits. Every switching port gets a BUFx4 beside its pin once the chains are
+10 ps of clock uncertainty and the 5% derates. repair_design keeps 30% of margin to the slew limit
+and 10% to the capacitance limit: on run r12's placement the flow's estimate gave the three
+port-buffer inputs that sign-off found over 320 ps 243 to 277 ps, 1.30 to 1.41 times less than
+sign-off's extraction of their routed wires (about 100 to 205 um long). Every switching port gets a BUFx4 beside its pin once the chains are
 stitched, so no port net is left to an internal driver.
 
 The flow's constraints are stricter than the functional mode's in two places. Shift mode times
@@ -2337,7 +2352,7 @@ delay of 0.
 The ECO stage (``flow/eco.tcl``) makes targeted edits on the routed database, timed with
 sign-off's extraction of it and shift mode's constraints with scan enable released. A clock leaf
 whose register slew exceeds 57 ps at SS is split into groups under buffers of their own, or its
-driver moves to a compact group. A buffer goes midway on each data net over 310 ps, and a delay
+driver moves to a compact group, with the grouping that the clock-tree stage uses. A buffer goes midway on each data net over 310 ps, and a delay
 cell on each hold endpoint whose sign-off slack plus the edits' estimated change stays under 3 ps.
 Fill is removed only near the new cells, and every other cell stays locked. The detailed router still
 sweeps the whole die in its first two passes, with the route stage's memory (45.9 GB in run r14),

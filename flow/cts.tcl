@@ -5,6 +5,7 @@
 
 set flow_corners {slow fast}
 source flow/common.tcl
+source flow/clock_groups.tcl
 
 read_db $out/4_stitch.odb
 source $platform/setRC.tcl
@@ -51,6 +52,108 @@ clock_tree_synthesis \
 elapsed clock_tree_synthesis
 
 # ------------------------------------------------------------------------------
+# Wide clock nets
+# ------------------------------------------------------------------------------
+
+# The tree builder keeps the cluster size but not its diameter where sinks are
+# sparse. In run r12 the TAP data register's leaf clknet_leaf_31_u_tap.dr_clk
+# had one BUFx8 driving 16 registers in three groups between x = 101 and
+# 339 um, and legalisation had left three leaf drivers of the ring buffer's
+# gated clock about 45 um from their registers. Sign-off then read 74 clock
+# pins over the 60 ps slew limit at the typical corner, all on nets of these
+# two kinds. Each buffer-driven clock net with register loads is therefore
+# cut at its widest gaps into groups no wider than the cluster diameter.
+# A net with one group gets its driver moved to the group's centre when it
+# stands more than 10 um away. A net with several gets one buffer of the
+# driver's size at the centre of each group, so that all of its loads keep
+# one depth, and the driver moves to the centre of those buffers.
+
+proc split_wide_clock_nets {block diameter_um move_um} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set limit [expr {round($diameter_um * $dbu)}]
+  set move  [expr {$move_um * $dbu}]
+
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+
+  set moved 0
+  set split 0
+  set added 0
+  foreach net $nets {
+    set driver [[$net getFirstOutput] getInst]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                    [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set groups [sink_groups $points $limit [llength $points]]
+    lassign [$driver getLocation] driver_x driver_y
+
+    # Only the tree's own buffers move. A repeater that the tree builder put
+    # on a long wire (wire*, max_length*) would lengthen the wire before it.
+    set tree_buffer [string match clkbuf* [$driver getName]]
+
+    if {[llength $groups] == 1} {
+      lassign [group_centre [lindex $groups 0]] x y
+      if {$tree_buffer && abs($x - $driver_x) + abs($y - $driver_y) > $move} {
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr moved
+      }
+      continue
+    }
+
+    incr split
+    set centres {}
+    set index 0
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_group$index"]
+      set leaf   [odb::dbNet_create $block "[$net getName]_group$index"]
+      $leaf setSigType CLOCK
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      set centre [group_centre $group]
+      lappend centres [list {} {*}$centre]
+      $buffer setLocation {*}$centre
+      $buffer setPlacementStatus PLACED
+      incr added
+      incr index
+    }
+    if {$tree_buffer} {
+      $driver setLocation {*}[group_centre $centres]
+      $driver setPlacementStatus PLACED
+    }
+  }
+  puts [format "wide clock nets: %d with register loads, %d drivers moved, %d split by %d buffers" \
+    [llength $nets] $moved $split $added]
+}
+
+split_wide_clock_nets $block $::env(CTS_CLUSTER_DIAMETER) 10
+elapsed split_wide_clock_nets
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
@@ -88,10 +191,26 @@ foreach net [$block getNets] {
   }
 }
 
-set sram_buffer BUFx4_ASAP7_75t_SL
+# The buffer stands at the SRAM's clock pin, just outside the macro's edge.
+# In run r12 it stood halfway between the macro's origin and the leaf
+# driver, up to 40 um from the pin, which sits at the macro's top corner, and
+# sign-off's extraction gave the pins 76 to 121 ps of slew at the typical
+# corner, against the 227 ps limit of the SRAM's view and the 60 ps that
+# the register pins are held to.
+set sram_buffer BUFx8_ASAP7_75t_SL
+set sram_offset [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 foreach record $sram_pins {
   lassign $record pin root
-  lassign [[$pin getInst] getLocation] x y
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    error "no shape for [[$pin getInst] getName]/clk"
+  }
+  set box [[$pin getInst] getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $sram_offset}]
+  } else {
+    set x [expr {[$box xMax] + $sram_offset}]
+  }
   set best ""
   set best_distance inf
   foreach leaf $leaves {
@@ -102,8 +221,6 @@ foreach record $sram_pins {
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
-      set best_x $leaf_x
-      set best_y $leaf_y
       set best_distance $distance
     }
   }
@@ -120,7 +237,7 @@ foreach record $sram_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {round(($x + $best_x) / 2.0)}] [expr {round(($y + $best_y) / 2.0)}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "%-40s on %-28s %6.1f um from its driver" [$sram getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
@@ -151,7 +268,7 @@ elapsed detailed_placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 elapsed repair_design
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)

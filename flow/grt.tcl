@@ -43,7 +43,7 @@ puts [exec cat $reports/6_grt_before.rpt]
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_design.rpt
