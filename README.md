@@ -60,9 +60,11 @@ change needs a reason from a report, a review or a failing test, named in its co
 is fixed at a die of 480.600 by 96.120 um and a core of 478.440 by 93.960 um, the size that the
 54% starting utilization gave (doc/plan.rst, sections 17.1 and 21).
 
-The table compares the targets with the figures measured. Each figure names its run. "r15
-sign-off" is `signoff run signoff/balloch_mls.toml -j 12 --record` on r15's final database and GDS
-(runs/signoff.csv); r09's, r11's and r12's figures are in their records.
+The table compares the targets with the figures measured. Each figure names its run; r15 built
+commit 149fb0d, and the record of each other run in runs/ says what it built. "r15 sign-off" is
+`signoff run signoff/balloch_mls.toml -j 12 --record` on r15's final database and GDS
+(runs/signoff.csv); r09's, r11's and r12's figures are in their records. Closed are the rows
+that are met; the open ones are marked "listed" and have a row in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
