@@ -397,6 +397,8 @@ picture: $(OUT)/6_final.gds
 # Every view is made from the final database. On a build made with earlier
 # flow scripts, make would rerun each stage whose stamp has changed, so such
 # a build is kept as it is with make -o build/balloch_mls/6_final.gds handoff.
+# Like the flow's stages, each view is remade when the content of what it
+# reads changes (its stamp under build/handoff/stamps), not its date.
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_KIT     := $(foreach view,$(KIT_VIEWS),$(if $(findstring _SS_,$(view)),$(subst _SS_,_TT_,$(view))))
 HANDOFF_SPEF    := $(HANDOFF)/spef/$(DESIGN).SS.spef
@@ -412,31 +414,49 @@ handoff: $(HANDOFF_VIEWS)
 	bash scripts/handoff_readback.sh $(HANDOFF) $(HANDOFF)/readback/wrapper
 	$(MAKE) chains reports
 
-$(HANDOFF)/gds/$(DESIGN).gds: $(OUT)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+HANDOFF_STAMPS := $(HANDOFF)/stamps
+HANDOFF_FINAL  := $(OUT)/6_final.odb $(OUT)/6_final.gds
 
-$(HANDOFF)/lef/$(DESIGN).lef: $(OUT)/6_final.gds flow/common.tcl flow/handoff_lef.tcl
+$(HANDOFF_STAMPS)/gds: $(OUT)/6_final.gds FORCE
+	$(call stamp,$(OUT)/6_final.gds)
+
+$(HANDOFF)/gds/$(DESIGN).gds: $(HANDOFF_STAMPS)/gds
+	@mkdir -p $(@D)
+	cp $(OUT)/6_final.gds $@
+
+$(HANDOFF_STAMPS)/lef: $(OUT)/6_final.gds FORCE
+	$(call stamp,$(HANDOFF_FINAL) flow/common.tcl flow/handoff_lef.tcl)
+
+$(HANDOFF)/lef/$(DESIGN).lef: $(HANDOFF_STAMPS)/lef
 	@mkdir -p $(HANDOFF)/logs
 	$(HANDOFF_RUN) flow/handoff_lef.tcl
 
-$(HANDOFF)/netlist/$(DESIGN).sim.v: $(OUT)/6_final.gds flow/common.tcl flow/handoff_netlist.tcl
+$(HANDOFF_STAMPS)/netlist: $(OUT)/6_final.gds FORCE
+	$(call stamp,$(HANDOFF_FINAL) flow/common.tcl flow/handoff_netlist.tcl)
+
+$(HANDOFF)/netlist/$(DESIGN).sim.v: $(HANDOFF_STAMPS)/netlist
 	@mkdir -p $(HANDOFF)/logs
 	$(HANDOFF_RUN) flow/handoff_netlist.tcl
 
 # One extraction gives all three corners (see the script).
-$(HANDOFF_SPEF): $(OUT)/6_final.gds flow/common.tcl flow/handoff_spef.tcl
+$(HANDOFF_STAMPS)/spef: $(OUT)/6_final.gds FORCE
+	$(call stamp,$(HANDOFF_FINAL) flow/common.tcl flow/handoff_spef.tcl)
+
+$(HANDOFF_SPEF): $(HANDOFF_STAMPS)/spef
 	@mkdir -p $(HANDOFF)/logs
 	$(HANDOFF_RUN) flow/handoff_spef.tcl
 
-$(HANDOFF)/lib/$(DESIGN).%.lib: $(HANDOFF_SPEF) flow/handoff_corner.tcl flow/handoff_liberty.tcl $(SDC_FILES) \
-                                | $(KIT_VIEWS) $(HANDOFF_KIT)
+# The timing views read the extraction and the constraints.
+$(HANDOFF_STAMPS)/timing: $(HANDOFF_SPEF) FORCE
+	$(call stamp,$(HANDOFF_FINAL) $(HANDOFF_SPEF) flow/common.tcl flow/handoff_corner.tcl \
+	  flow/handoff_liberty.tcl flow/handoff_sdc.tcl $(SDC_FILES))
+
+$(HANDOFF)/lib/$(DESIGN).%.lib: $(HANDOFF_STAMPS)/timing | $(KIT_VIEWS) $(HANDOFF_KIT)
 	HANDOFF_CORNER=$* $(HANDOFF_RUN) flow/handoff_liberty.tcl
 
 # Each mode's chip SDC, written beside the block's port timing for the
 # read-back; the stem is MODE.CORNER.
-$(HANDOFF)/sdc/$(DESIGN).%.sdc: $(HANDOFF_SPEF) flow/handoff_corner.tcl flow/handoff_sdc.tcl $(SDC_FILES) \
-                                | $(KIT_VIEWS) $(HANDOFF_KIT)
+$(HANDOFF)/sdc/$(DESIGN).%.sdc: $(HANDOFF_STAMPS)/timing | $(KIT_VIEWS) $(HANDOFF_KIT)
 	HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) $(HANDOFF_RUN) flow/handoff_sdc.tcl
 
 # The read-back must fail on a Liberty view with a shifted arc and on an
