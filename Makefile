@@ -103,7 +103,7 @@ TIMED     = /usr/bin/time -f "$(@F): %e s"
 
 .PHONY: all synth scan floorplan pdn place stitch cts grt route eco final ci-flow ci bench check-sdc check-floorplan check-floorplan-case early \
         scan-shift scan-shift-case clocks check-final four-state four-state-case model model-case chains reports \
-        handoff handoff-case signoff picture clean FORCE
+        handoff handoff-case mode-power mode-power-case signoff picture clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -410,7 +410,7 @@ HANDOFF_RUN      = HANDOFF=$(HANDOFF) $(TIMED) $(OPENROAD) -log $(HANDOFF)/logs/
 
 # The chain table and the reports come from the final run's sign-off, so
 # make handoff follows make signoff.
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(MODE_POWER_REPORTS)
 	bash scripts/handoff_readback.sh $(HANDOFF) $(HANDOFF)/readback/wrapper
 	$(MAKE) chains reports
 
@@ -458,6 +458,41 @@ $(HANDOFF)/lib/$(DESIGN).%.lib: $(HANDOFF_STAMPS)/timing | $(KIT_VIEWS) $(HANDOF
 # read-back; the stem is MODE.CORNER.
 $(HANDOFF)/sdc/$(DESIGN).%.sdc: $(HANDOFF_STAMPS)/timing | $(KIT_VIEWS) $(HANDOFF_KIT)
 	HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) $(HANDOFF_RUN) flow/handoff_sdc.tcl
+
+# Vectorless power of the test modes at TT on the routed block (sign-off
+# gives func's from the workload). The script must stop on an extraction
+# that leaves a loaded net without parasitics.
+MODE_POWER_MODES   := shift capture mbist
+MODE_POWER_REPORTS := $(foreach mode,$(MODE_POWER_MODES),$(HANDOFF)/power/$(mode).rpt)
+MODE_POWER_SPEF    := $(HANDOFF)/spef/$(DESIGN).TT.spef
+
+$(HANDOFF_STAMPS)/power: $(HANDOFF_SPEF) FORCE
+	$(call stamp,$(HANDOFF_FINAL) $(MODE_POWER_SPEF) scripts/mode_power.tcl $(SDC_FILES))
+
+$(HANDOFF)/power/%.rpt: $(HANDOFF_STAMPS)/power | $(KIT_VIEWS) $(HANDOFF_KIT)
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	MODE_POWER_MODE=$* MODE_POWER_SPEF=$(MODE_POWER_SPEF) MODE_POWER_REPORT=$@.new \
+	  $(TIMED) $(OPENROAD) -log $(HANDOFF)/logs/power.$*.log scripts/mode_power.tcl
+	mv -f $@.new $@
+
+mode-power: $(MODE_POWER_REPORTS)
+
+mode-power-case: $(HANDOFF_STAMPS)/power | $(KIT_VIEWS) $(HANDOFF_KIT)
+	@mkdir -p build/mode_power_case
+	awk '/^\*D_NET/ { n++ } n == 1 && /^\*D_NET/ { skip = 1 } skip && /^\*END/ { skip = 0; next } !skip' \
+	  $(MODE_POWER_SPEF) > build/mode_power_case/damaged.spef
+	@if cmp -s $(MODE_POWER_SPEF) build/mode_power_case/damaged.spef; then \
+	  echo "mode-power-case: the damaged extraction equals the original"; exit 1; \
+	fi
+	@if MODE_POWER_MODE=shift MODE_POWER_SPEF=build/mode_power_case/damaged.spef \
+	    MODE_POWER_REPORT=build/mode_power_case/shift.rpt \
+	    $(OPENROAD) scripts/mode_power.tcl > build/mode_power_case/shift.log 2>&1; then \
+	  echo "mode power passed an extraction without its first net"; exit 1; \
+	elif grep -q "without parasitics" build/mode_power_case/shift.log; then \
+	  echo "mode power stopped on the net without parasitics, as it must"; \
+	else \
+	  echo "mode power stopped for another reason (build/mode_power_case/shift.log)"; exit 1; \
+	fi
 
 # The read-back must fail on a Liberty view with a shifted arc and on an
 # abstract without one of its pins. Status 2, a run that could not be made,
