@@ -11,7 +11,9 @@ runs its core at 1.0 GHz from ``clk``, its AXI4-Lite slave from ``aclk`` and its
 The ports and registers are given in the Balloch-MLS Interface.
 
 The figures below come from run r15, which built commit 149fb0d from a clean checkout and ran the
-full sign-off on its final layout in every mode at SS, TT and FF. The block is not signed off, and
+full sign-off on its final layout in every mode at SS, TT and FF, except the power of section 6.2,
+which comes from run r21 (the layout of run r20, commit 65f916c). The tables of r21's port timing,
+clock insertion and read-back have not yet been carried over. The block is not signed off, and
 the items still open are listed in section 8. "r15 sign-off" is that run's ``signoff run``, whose
 reports ``make reports`` collects, and each table names the run and step that made it.
 
@@ -155,18 +157,32 @@ this mesh.
 6.2 Power by mode
 -----------------
 
-The power of each mode is given in the following table. The functional figure is r15 sign-off's,
-at TT and 0.70 V, over the workload's peak window (14,773 to 16,116 ns of the bench's workload run,
-in which both links detect while all four chains replay).
+The power of each mode is given in the following table. The functional figure is sign-off's, at
+TT and 0.70 V, over the workload's peak window (14,773 to 16,116 ns of the bench's workload run,
+in which both links detect while all four chains replay). The test modes have no simulation of
+their own, so ``make mode-power`` (scripts/mode_power.tcl) estimates them at TT on the routed block
+with its extraction, from activities that it sets:
 
-=========  ==========  ==============================================================
+* shift: the three clocks at 100 MHz in phase, every register output and ``scan_in`` toggling in
+  half of the shift cycles (random fill), every other input still;
+* capture: the clocks at their functional rates and every register output toggling in half of the
+  cycles. This is one at-speed cycle of a random pattern and bounds the mode, whose average over a
+  pattern is close to the shift figure;
+* mbist: ``clk`` at 1 GHz, the registers of the two MBIST engines toggling in half of the cycles,
+  and every other register still, since the integrator holds ``rst_n`` low during MBIST.
+
+In each estimate the clock network toggles at its clock's rate behind every clock gate, whose
+enable is taken at a duty of one half, and the SRAMs draw only what their Liberty view gives for
+their pins.
+
+=========  ==========  ===================================================================
 Mode       Power       Source
-=========  ==========  ==============================================================
-func       86.2 mW     r15 sign-off, activity of the workload run, TT
-shift      none        not analysed
-capture    none        not analysed
-mbist      none        not analysed
-=========  ==========  ==============================================================
+=========  ==========  ===================================================================
+func       87.7 mW     r21 sign-off, activity of the workload run, TT
+shift      22.7 mW     r21, ``make mode-power``, vectorless at 100 MHz
+capture    212.6 mW    r21, ``make mode-power``, vectorless, one at-speed cycle
+mbist      63.6 mW     r21, ``make mode-power``, vectorless; clock network 20.6 mW
+=========  ==========  ===================================================================
 
 The functional power divides as in the following table (r15 sign-off).
 
@@ -236,8 +252,9 @@ Some figures above are estimates, and some effects are not covered, as listed be
   instead of 5%, so every path through a macro is an estimate.
 * The SRAM power is what its Liberty view gives, raised to 3 mW per active macro, so the power and
   the IR drop are estimates. The GDS holds the macro as an abstract without a layout.
-* The activity for power comes from a simulation without cell delays, so glitch power is left
-  out. Only the functional mode at TT has been analysed.
+* The activity for the functional power comes from a simulation without cell delays, so glitch
+  power is left out. The test modes are vectorless estimates from set activities (section 6.2).
+  Every power figure is at TT.
 * The IR drop is static, with an ideal supply at the source points. No dynamic drop and no package
   have been analysed.
 * One set of RC rules serves the slow and the fast corner.
@@ -249,6 +266,11 @@ worst. The four-state simulation after reset reads ``out5_tag`` as unknown in th
 netlist, while the RTL passes. Bit 0 of its counter (``u_band5.sample_tag[0]``) is built as a
 gate that gives 1 for either value of its register but X in four-state simulation, and the carry
 spreads the X to all 16 bits.
+
+In run r21, clock slew, the four-state simulation and the data slew of those three buffers are
+closed, and four other port buffers miss the 320 ps limit at SS, by up to 22.5 ps: those of
+``est5_sfo[14]`` and ``est6_sfo[14]`` and two more. Synthesis merged the equal drift registers of
+the two bands, so one register drives a buffer at each band's stretch of the south edge.
 
 9 Views
 =======

@@ -25,7 +25,10 @@ under one clock gate. Their slack and hold are the flow's at global route. Run r
 flow in one invocation. Run r19 is a trial of the stages from placement to global route on r15's gridded
 database with every port register placed at its pin. Its slack and hold are the flow's at global
 route, where the setup miss is again the scan-only path into ``u_tap.tap_tdo``. Run r19b repeats
-it with the changes of r18 and r18a.
+it with the changes of r18 and r18a. Run r20 is a clean ``make signoff`` of that flow; it reached
+the GDS, and sign-off stopped on a net and an instance of one name in its netlist, so its slack
+and hold are the flow's at global route. Run r21 is ``make signoff`` of the renaming final stage
+on a copy of r20's build folder, and gives sign-off's slack and hold.
 
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
 Run    Window W          Stage reached      WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area (um2)  Record
@@ -54,4 +57,6 @@ r18    32                global route       -75.6       -76.5        +12.0   0  
 r18a   32                global route       -76.1       -76.1        +12.0   0                19,412      r18_clock_structure.rst
 r19    32                global route       -456.3      -456.3       +12.0   0                19,412      r19_port_registers.rst
 r19b   32                global route       -378.2      -388.8       +12.0   0                19,412      r19_port_registers.rst
+r20    32                GDS, clash         -378.2      -388.8       +12.0   0         0      19,412      r20_clean_signoff.rst
+r21    32                GDS                +2.4        0            +4.9    0         0      19,412      r20_clean_signoff.rst
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================

@@ -14,69 +14,63 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Floorplan by unit](doc/layout.png)
 
-The picture is the placement of run r17's final layout (`make picture`, scripts/layout_picture.py),
+The picture is the placement of run r21's final layout (`make picture`, scripts/layout_picture.py),
 480.6 by 96.1 um, north up. Registers are coloured by unit, the other cells are grey, the eight
 SRAM macros are dark grey, and the ticks on the edges are the signal pins: sample inputs on the
 north edge, outputs and estimates on the south edge, and AXI, TAP and scan on the west edge.
 
 ## Results
 
-The table compares the targets with run r17, `make signoff` on a clone of commit b5b5e00 with empty
-build and home folders (runs/r17_clean_signoff.rst). "r17 sign-off" is `signoff run
-signoff/balloch_mls.toml -j 12 --record` on its final layout in all four modes at SS, TT and FF
-(runs/signoff.csv). Rows marked "listed" have a row in `signoff/pending`.
+The table compares the targets with run r21 (runs/r20_clean_signoff.rst). Run r20 was `make
+signoff` on a clone of commit cff1749 with empty build and home folders; it reached the GDS, and
+sign-off stopped on its netlist, which named 573 nets like instances. Run r21 is `make signoff` of
+commit 65f916c, whose final stage renames those nets, on a copy of r20's build folder, so only the
+final stage ran again. "r21 sign-off" is `signoff run signoff/balloch_mls.toml -j 12 --record` on
+that layout in all four modes at SS, TT and FF (runs/signoff.csv). Rows marked "listed" have a row
+in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +29.0 ps at SS, +190.2 ps at TT, +255.2 ps at FF | r17 sign-off |
-| Hold, every mode, SS/TT/FF, extracted | >= 0 | met; worst +1.9 ps at FF, +10.7 ps at TT, +16.4 ps at SS | r17 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 279.3 ps at SS against 320 ps; neither Liberty nor the SDC limits fanout | r17 sign-off |
-| Clock slew at TT | <= 60 ps | met; worst 25.2 ps of 25,453 clock pins | r17 sign-off |
-| Clock skew at the port registers | <= 50 ps from the mean | met; clk 49.2 ps at SS, 42.4 ps at TT, 38.4 ps at FF | r17 sign-off |
-| Static IR drop per rail | <= 2.4% at the workload's power | met; 1.24% on the worse rail, 100 source points a rail under the bumps' pads | r17 sign-off |
-| Power in the peak window | | 87.9 mW, SRAM estimate included | r17 sign-off |
-| Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 639,933 um of wire | r17 sign-off |
-| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r17 sign-off |
-| Global route overflow | 0 | 0 (20.08% of resources used) | r17 |
-| Detailed route | 0 violations | 0 after 7 passes; 3 h 15 min at 12 threads beside other jobs, 43.7 GB peak, no swap space | r17 |
-| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r17 sign-off bench |
-| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r17 sign-off bench |
-| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r17 sign-off bench |
-| Update latency, tracker idle | <= 16 cycles | 11 cycles | r17 sign-off bench |
-| RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% and 98.3% | r17 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | pass; 96.7% of all and 90.0% of the control draw by the top bench alone | r17 sign-off |
-| Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 60.9% final (fill left out) | r17 sign-off |
-| Size | about 48,000 cells | 117,857 cells after synthesis (W = 32), 145,982 placed (listed) | r17 |
-| Four-state simulation after reset | no unknown control output | RTL and the synthesized netlist of commit 441b355 pass; r17's older netlist failed on `out5_tag` | `make four-state` on 441b355 |
+| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +2.4 ps at SS (`in6_tvalid` to `u_band6.skid_ready`), +135.2 ps at TT, +209.0 ps at FF | r21 sign-off |
+| Hold, every mode, SS/TT/FF, extracted | >= 0 | met; worst +4.9 ps at FF, +12.4 ps at TT, +16.5 ps at SS | r21 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | **missed**: 4 port buffer inputs over 320 ps at SS, worst 342.5 ps at the `est6_sfo[14]` buffer; capacitance met; neither Liberty nor the SDC limits fanout (listed) | r21 sign-off |
+| Clock slew at TT | <= 60 ps | met; worst 46.9 ps of 25,453 clock pins | r21 sign-off |
+| Clock skew at the port registers | <= 50 ps from the mean | met; clk 20.7 ps at SS, 21.8 ps at TT, 25.3 ps at FF | r21 sign-off |
+| Static IR drop per rail | <= 2.4% at the workload's power | met; 1.38% on the worse rail, 100 source points a rail under the bumps' pads | r21 sign-off |
+| Power in the peak window | | 87.7 mW, SRAM estimate included; test modes estimated in the integration notes | r21 sign-off |
+| Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 603,624 um of wire | r21 sign-off |
+| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r21 sign-off |
+| Global route overflow | 0 | 0 (19.08% of resources used) | r20 |
+| Detailed route | 0 violations | 0 after 8 passes; 3 h 6 min at 12 threads, 43.1 GB peak, no swap space | r20 |
+| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r21 sign-off bench |
+| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r21 sign-off bench |
+| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r21 sign-off bench |
+| Update latency, tracker idle | <= 16 cycles | 11 cycles | r21 sign-off bench |
+| RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% and 98.3% | r21 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 18 of 20 control caught by the top bench alone (3 survivors named in the sign-off log) | r21 sign-off |
+| Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 59.8% final (fill left out) | r21 sign-off |
+| Size | about 48,000 cells | 117,835 cells after synthesis (W = 32), 139,247 placed (listed) | r21 sign-off |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and r20's synthesized netlist; the damaged case fails | r20, `make four-state four-state-case` |
 | Ring replay protocol, Murphi | no error, no deadlock | both models complete without error at 4 words and 2 FIFO entries | `make model` on f9aeb4d |
-| Scan chains | 24, within 5% of the mean | 24, within 0.05%, every link as defined | r17, `make check-final` |
-| Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r17, `make scan-shift scan-shift-case` |
-| Clock insertion and skew, extracted, every sink | | SS: clk 306 to 421 ps (115 ps), aclk 176 to 179 ps, tck 338 to 467 ps (129 ps); FF: clk skew 87 ps | r17, `make clocks` |
+| Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.05%, every link as defined; 230 port registers, worst 2.67 um | r21, `make check-final` |
+| Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r21, `make scan-shift scan-shift-case` |
+| Hand-off views read back in a chip wrapper | within the stated allowance | pass in every mode and corner | r21, `make handoff` steps |
 
 ## Status
 
-The block is not signed off. Run r17's sign-off ended SIGNOFF FAIL with 26 checks passed, and its
-two failures were its pending rows for clock slew and data slew, which had nothing left to cover.
-Those rows are removed. No sign-off run with the new list has been made, so SIGNOFF PASS has not
-been seen.
+The block is not signed off. Run r21's sign-off ended SIGNOFF FAIL with 27 checks passed and one
+failed: electrical, on the data slew of four port buffers at SS. The cause is in synthesis: the
+drift estimates of the two bands are equal, so Yosys merged their output registers, and one register
+now drives a buffer at each band's stretch of the south edge over a long net. The item is listed.
+Its fix at the cause, one register per port kept in synthesis, needs a full run; the ECO stage,
+which puts a buffer midway on such a net, has still not run to a routed database, because its
+router needs the machine's memory alone for one to three hours.
 
-Closed since r15 are clock slew (109.1 to 25.2 ps), data slew (358.3 to 279.3 ps) and, on the RTL
-of commit 441b355, the four-state miss (the reset of `sample_tag` is kept as the last gate ahead of
-the register). Open are the planned size (listed) and the ECO stage, which has no routed run.
-
-The flow on `main` is ahead of r17 and has been tried to global route only:
-
-- Run r18 balances every clock tree to one insertion, aclk and tck on clk's target, copies the
-  leaf driver where r16 added a buffer level, and orders the scan chains to keep neighbours under
-  one clock gate. Against r17 it takes the clock tree's hold buffers from 17,782 to 11,797.
-- Run r19 places every port register within 5 um of its pin, and the floorplan check holds it.
-- Both together on commit 269371c reached global route with 139,247 cells (r17: 145,982), 13,949
-  hold buffers (r17: 21,004), no overflow and hold +12.0 ps (runs/r19_port_registers.rst).
-
-The next full run measures these. Its risks are the port-register skew, at 49.2 ps against 50 ps
-in r17 (a placement-parasitics probe reads 13.3 ps above the mean on r19b against 34.6 ps on r17),
-and the input path from `in6_tvalid` to `u_band6.skid_ready`, which reads -10.6 ps at global
-route.
+Closed since r17 are the port-register skew (49.2 to 20.7 ps), the four-state miss, and the hold
+margin at FF (+1.9 to +4.9 ps); the clock balance took the tree's hold buffers from 17,782 to
+11,566 and the placed cells from 145,982 to 139,247. Setup at SS is met by 2.4 ps only. r21 is not
+a run from a clean checkout: the clean run of the same flow, r20, reached the GDS, and only its
+final stage differs. Release 1.0 has not been made, since the release run needs a passing layout.
 
 RTL freeze was declared at commit 3a36348. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit; commit 441b355 names the failing
@@ -105,7 +99,8 @@ chain check on the final database, and the clock report of insertion delay and s
 It runs outside CI. Run r15 took 4 h 3 min from a clean checkout of commit 149fb0d: 2 h 54 min
 to the GDS (global route 10 min, detailed route 2 h 18 min at 12 threads, peak 43.8 GB), 53
 minutes for sign-off and 16 for the own checks. Run r17, with trials beside it, took 4 h 12 min
-to the GDS and 55 minutes for sign-off. After a failed flow step, the later steps
+to the GDS and 55 minutes for sign-off. Run r20, from a clean checkout of commit cff1749, took
+4 h 20 min to the GDS (detailed route 3 h 6 min at 12 threads, peak 43.1 GB). After a failed flow step, the later steps
 are counted as failed without running. Single stages are
 `make synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`, `route`, `eco` (not in
 the chain yet; it takes sign-off's extraction of `7_route` from a sign-off run of its own) and `final`,
@@ -121,8 +116,10 @@ completion with rumur, which it installs from its Debian package if it is missin
 
 follows `make signoff` and writes the hand-off views of the final database into build/handoff: the
 GDS, the abstract, a timing model at SS, TT and FF, the routed and the simulation netlists, the
-parasitics, the constraints of every mode, the scan chain table (`make chains`) and the timing, IR,
-power, clock, MBIST and scan-shift reports of the sign-off run (`make reports`). It then reads the
+parasitics, the constraints of every mode, the scan chain table (`make chains`), the timing, IR,
+power, clock, MBIST and scan-shift reports of the sign-off run (`make reports`) and a vectorless
+power estimate of the shift, capture and MBIST modes at TT (`make mode-power`, whose damaged case
+is `make mode-power-case`). Each view is remade when the content of what it reads changes. It then reads the
 abstract and the timing models back in a chip-level wrapper and compares the wrapper's port timing
 with the block's (integration notes, section 9). `make handoff-case` checks that the read-back
 fails on a damaged view.
