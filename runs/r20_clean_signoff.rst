@@ -167,8 +167,8 @@ The power of the test modes at TT (``make mode-power``, vectorless): shift 22.7 
 
 The suite's own checks on r21: ``pass: scan_shift`` (``SCAN SHIFT PASS``), ``pass:
 scan_shift_case`` (the damaged chains failed, as they must), ``pass: check_final``
-(``floorplan check: passed``) and ``pass: clocks``, then four-state and its case, whose lines
-were not yet written when this record was committed. The clock report (``make clocks``,
+(``floorplan check: passed``), ``pass: clocks``, ``pass: four_state`` and ``pass:
+four_state_case``; the suite ended ``7 passed, 1 failed`` (sign-off). The clock report (``make clocks``,
 extracted, every sink) gave the figures below.
 
 ======  ======  ======  =======  =======  =======  =======
