@@ -101,7 +101,7 @@ endef
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIMED     = /usr/bin/time -f "$(@F): %e s"
 
-.PHONY: all synth scan floorplan pdn place stitch cts grt route eco final ci-flow ci bench check-sdc check-floorplan check-floorplan-case early \
+.PHONY: all synth scan floorplan pdn place stitch cts grt route names eco final ci-flow ci bench check-sdc check-floorplan check-floorplan-case early \
         scan-shift scan-shift-case clocks check-final four-state four-state-case model model-case chains reports \
         handoff handoff-case mode-power mode-power-case signoff picture clean FORCE
 all: place
@@ -138,6 +138,7 @@ stitch:    $(OUT)/4_stitch.odb
 cts:       $(OUT)/5_cts.odb
 grt:       $(OUT)/6_grt.odb
 route:     $(OUT)/7_route.odb
+names:     $(OUT)/7_named.odb
 eco:       $(OUT)/8_eco.odb
 final:     $(OUT)/6_final.gds
 
@@ -200,19 +201,33 @@ $(OUT)/7_route.odb: $(OUT)/stamp.route
 	  THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(LOGS)/7_route.log flow/route.tcl
 
-# The ECO round is not yet part of the chain, since no run of it has reached
-# the end of its detailed route (runs/r12_clean_jemalloc.rst), so final
-# still reads 7_route. It times the routed database with sign-off's
-# extraction of it, made by a sign-off run of its own on 7_route.
+# Nets that share an instance's name are renamed on the routed database
+# before anything reads its extraction (flow/names.tcl).
+$(OUT)/stamp.names: $(OUT)/7_route.odb FORCE
+	$(call stamp,flow/common.tcl flow/names.tcl $(OUT)/7_route.odb)
+
+$(OUT)/7_named.odb: $(OUT)/stamp.names
+	$(TIMED) $(OPENROAD) -log $(LOGS)/7_named.log flow/names.tcl
+
+# The ECO round sits between the router and the final views. It times the
+# routed database with sign-off's extraction of it, made by a sign-off run of
+# its own on 7_named, and fixes a slew miss first by swapping the driver for
+# its faster twin of the same footprint, which leaves every wire as it is.
+# Only a miss that needs a new cell brings its placement and routing steps,
+# which have not yet run to the end of a detailed route on any database
+# (runs/r12_clean_jemalloc.rst).
 ROUTE_SIGNOFF         := build/signoff/route
 export ECO_PARASITICS := $(ROUTE_SIGNOFF)/parasitics/SS.spef
 
-$(ECO_PARASITICS): $(OUT)/7_route.odb
-	rm -rf $(ROUTE_SIGNOFF)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=7_route -j $(THREADS) --out $(ROUTE_SIGNOFF)
+$(OUT)/stamp.route_parasitics: $(OUT)/7_named.odb FORCE
+	$(call stamp,$(OUT)/7_named.odb $(SIGNOFF_CONFIG))
 
-$(OUT)/stamp.eco: $(OUT)/7_route.odb $(ECO_PARASITICS) FORCE
-	$(call stamp,flow/common.tcl flow/clock_groups.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_route.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
+$(ECO_PARASITICS): $(OUT)/stamp.route_parasitics
+	rm -rf $(ROUTE_SIGNOFF)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=7_named -j $(THREADS) --out $(ROUTE_SIGNOFF)
+
+$(OUT)/stamp.eco: $(OUT)/7_named.odb $(ECO_PARASITICS) FORCE
+	$(call stamp,flow/common.tcl flow/clock_groups.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_named.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
 
 $(OUT)/8_eco.odb: $(OUT)/stamp.eco
 	@test -r $(ROUTE_MALLOC) || { echo "missing $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
@@ -220,8 +235,8 @@ $(OUT)/8_eco.odb: $(OUT)/stamp.eco
 	  THREADS=$(ROUTE_THREADS) $(TIMED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(LOGS)/8_eco.log flow/eco.tcl
 
-$(OUT)/stamp.final: $(OUT)/7_route.odb FORCE
-	$(call stamp,flow/common.tcl flow/final.tcl scripts/stream_gds.py $(OUT)/7_route.odb)
+$(OUT)/stamp.final: $(OUT)/8_eco.odb FORCE
+	$(call stamp,flow/common.tcl flow/final.tcl scripts/stream_gds.py $(OUT)/8_eco.odb)
 
 $(OUT)/6_final.gds: $(OUT)/stamp.final
 	$(TIMED) $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl

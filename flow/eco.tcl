@@ -7,7 +7,7 @@ set flow_corners {slow fast}
 source flow/common.tcl
 source flow/clock_groups.tcl
 
-read_db $out/7_route.odb
+read_db $out/7_named.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_flow_dont_use
@@ -109,6 +109,92 @@ foreach line [split $slew_text \n] {
 }
 
 # ------------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ------------------------------------------------------------------------------
+
+# A driver of a net over the slew limit is first swapped for the same cell of
+# the faster threshold voltage. The kit's LVT and SLVT views of a cell differ
+# only in their implant layers, which this proc confirms shape by shape on
+# the routing and cut layers, so the pins, the wires and the extraction stay
+# as they are, and the timer's answer with sign-off's parasitics is exact:
+# it gives output2890/A of run r21 342.49 ps before the swap, as sign-off
+# did. A swapped net is therefore held to sign-off's own limit, not to the
+# room left for new wires, and one that the swap brings under it needs no
+# new cell and no route.
+set signoff_slew_limit 320
+proc routed_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set layer_name [expr {$layer eq "NULL" ? "via:[[$box getTechVia] getName]" : [$layer getName]}]
+        lappend shapes [list [$mterm getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] in {ROUTING CUT}} {
+      set layer_name [expr {$layer eq "NULL" ? "via:[[$box getTechVia] getName]" : [$layer getName]}]
+      lappend shapes [list OBS $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc faster_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> base]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${base}SL]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
+      || [routed_shapes $twin] ne [routed_shapes $master]} {
+    return NULL
+  }
+  return $twin
+}
+
+proc worst_slew {iterms} {
+  set worst 0
+  foreach iterm $iterms {
+    set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+  }
+  return $worst
+}
+
+# Each swap is kept only if every path through the swapped cell keeps the
+# hold margin at the fast corner; the swap makes those paths faster.
+set swaps 0
+dict for {name iterms} $slew_nets {
+  set inst [[[$block findNet $name] getFirstOutput] getInst]
+  set master [$inst getMaster]
+  set twin [faster_twin $master]
+  if {$twin eq "NULL"} {
+    note "swap $name: [$master getName] of [$inst getName] has no faster twin of the same footprint"
+    continue
+  }
+  replace_cell [$inst getName] [$twin getName]
+  set hold 1e9
+  foreach path [sta::find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] \
+                  -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1] {
+    set hold [expr {min($hold, [sta::time_sta_ui [$path slack]])}]
+  }
+  set worst [worst_slew $iterms]
+  if {$hold < $hold_margin} {
+    replace_cell [$inst getName] [$master getName]
+    note "swap $name: [$inst getName] kept [$master getName], as [$twin getName] leaves hold [format %.1f $hold] ps"
+    continue
+  }
+  incr swaps
+  note "swap $name: [$inst getName] [$master getName] -> [$twin getName], worst load slew [format %.1f $worst] ps, hold through it [format %.1f $hold] ps"
+  if {$worst <= $signoff_slew_limit} {
+    dict unset slew_nets $name
+  }
+}
+note "$swaps drivers swapped, [dict size $slew_nets] nets left for a buffer"
+
+# ------------------------------------------------------------------------------
 # Clock leaves to split
 # ------------------------------------------------------------------------------
 
@@ -177,6 +263,17 @@ foreach net [$block getNets] {
     }
   }
   lappend leaf_plan [list $net $driver [format %.1f $worst] $actions]
+}
+
+# With every miss fixed in place, the routed wires stay as they are: no cell
+# is added or moved, and neither router runs.
+if {![llength $leaf_plan] && ![dict size $slew_nets] && ![llength $hold_ends]} {
+  note "no miss needs a new cell: placement and wires are unchanged"
+  check_placement -verbose
+  write_db $out/8_eco.odb
+  close $report
+  puts "eco detailed route violations: not rerouted"
+  exit
 }
 
 # ------------------------------------------------------------------------------
