@@ -423,6 +423,12 @@ HANDOFF_VIEWS   := $(HANDOFF)/gds/$(DESIGN).gds $(HANDOFF)/lef/$(DESIGN).lef $(H
                    $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 HANDOFF_RUN      = HANDOFF=$(HANDOFF) $(TIMED) $(OPENROAD) -log $(HANDOFF)/logs/$(@F).log
 
+# The power of the test modes is made with the views, so its list is set
+# before the handoff rule reads it.
+MODE_POWER_MODES   := shift capture mbist
+MODE_POWER_REPORTS := $(foreach mode,$(MODE_POWER_MODES),$(HANDOFF)/power/$(mode).rpt)
+MODE_POWER_SPEF    := $(HANDOFF)/spef/$(DESIGN).TT.spef
+
 # The chain table and the reports come from the final run's sign-off, so
 # make handoff follows make signoff.
 handoff: $(HANDOFF_VIEWS) $(MODE_POWER_REPORTS)
@@ -477,9 +483,6 @@ $(HANDOFF)/sdc/$(DESIGN).%.sdc: $(HANDOFF_STAMPS)/timing | $(KIT_VIEWS) $(HANDOF
 # Vectorless power of the test modes at TT on the routed block (sign-off
 # gives func's from the workload). The script must stop on an extraction
 # that leaves a loaded net without parasitics.
-MODE_POWER_MODES   := shift capture mbist
-MODE_POWER_REPORTS := $(foreach mode,$(MODE_POWER_MODES),$(HANDOFF)/power/$(mode).rpt)
-MODE_POWER_SPEF    := $(HANDOFF)/spef/$(DESIGN).TT.spef
 
 $(HANDOFF_STAMPS)/power: $(HANDOFF_SPEF) FORCE
 	$(call stamp,$(HANDOFF_FINAL) $(MODE_POWER_SPEF) scripts/mode_power.tcl $(SDC_FILES))

@@ -282,7 +282,9 @@ def clock_table(reader, path):
     rows = {}
     for line in reader.lines(path):
         fields = line.split()
-        if len(fields) == 7 and fields[0] in CLOCKS and fields[2].isdigit():
+        # The first table gives each clock over all its sinks; the branch and
+        # gate tables below it have rows of the same shape.
+        if len(fields) == 7 and fields[0] in CLOCKS and fields[1] in ("slow", "fast") and fields[2].isdigit():
             rows[fields[0]] = line
     absent = [clock for clock in CLOCKS if clock not in rows]
     if absent:
