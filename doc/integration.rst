@@ -10,12 +10,12 @@ macros in a row across its middle, full scan and memory BIST through its own IEE
 runs its core at 1.0 GHz from ``clk``, its AXI4-Lite slave from ``aclk`` and its TAP from ``tck``.
 The ports and registers are given in the Balloch-MLS Interface.
 
-The figures below come from run r15, which built commit 149fb0d from a clean checkout and ran the
-full sign-off on its final layout in every mode at SS, TT and FF, except the power of section 6.2,
-which comes from run r21 (the layout of run r20, commit 65f916c). The tables of r21's port timing,
-clock insertion and read-back have not yet been carried over. The block is not signed off, and
-the items still open are listed in section 8. "r15 sign-off" is that run's ``signoff run``, whose
-reports ``make reports`` collects, and each table names the run and step that made it.
+The figures below come from run r22, release 1.0, which signed off commit 499d66c: the layout
+of the clean run r20 (commit cff1749) with the net names of run r21 and the two threshold-voltage
+swaps of the ECO round. Its sign-off ran in every mode at SS, TT and FF and passed. "r22 sign-off"
+is that run's ``signoff run``, whose reports ``make reports`` collects, and the hand-off views
+were made by ``make handoff`` on its final database. Each table names the run and step that made
+it. Section 8 lists the estimates and what is left open.
 
 2 Clocks
 ========
@@ -39,27 +39,30 @@ Port       Period      Relation                                      Edge of the
 In shift mode all three clocks are driven by the tester at 10 ns, in phase.
 
 The insertion delay of each tree, from the clock port to the register clock pins, is given in the
-following table for r15 sign-off (extracted parasitics, mode func). The port budgets of section 4
+following table for r22 sign-off (extracted parasitics, mode func). The port budgets of section 4
 count from the mean.
 
 =========  ======  =========  ========  ========  ========
 Clock      Corner  Registers  Min ps    Mean ps   Max ps
 =========  ======  =========  ========  ========  ========
-``clk``    SS      24,821     297.8     351.5     403.9
-``clk``    TT      24,821     223.5     270.1     315.5
-``clk``    FF      24,821     184.0     226.0     268.0
-``aclk``   SS      89         168.4     169.6     176.4
-``aclk``   TT      89         129.5     130.8     136.7
-``aclk``   FF      89         108.4     109.8     115.1
-``tck``    SS      543        321.6     357.8     406.6
-``tck``    TT      543        252.2     280.0     321.2
-``tck``    FF      543        215.5     238.5     275.9
+``clk``    SS      24,821     353.0     393.5     414.2
+``clk``    TT      24,821     269.0     303.4     325.1
+``clk``    FF      24,821     223.0     253.9     279.2
+``aclk``   SS      89         357.9     369.8     405.9
+``aclk``   TT      89         269.3     281.6     302.7
+``aclk``   FF      89         221.6     234.0     248.1
+``tck``    SS      543        325.6     375.4     577.1
+``tck``    TT      543        252.5     290.9     433.6
+``tck``    FF      543        212.9     245.1     358.1
 =========  ======  =========  ========  ========  ========
 
-The r15 clock report (``make clocks``), which also counts the eight SRAM clock pins and takes each
-pin midway between its early and late arrival, gives a ``clk`` maximum of 437.5 ps at SS and
-298.7 ps at FF. At the 596 port registers of ``clk`` the spread from the mean is at most 35.7 ps
-at SS and 34.3 ps at FF (r15 sign-off, limit 50 ps).
+The r22 clock report (``make clocks``), which also counts the eight SRAM clock pins and takes each
+pin midway between its early and late arrival, gives ``clk`` from 336.8 to 414.2 ps at SS and
+from 215.4 to 279.2 ps at FF, the SRAM pins being the earliest. At the 596 port registers of
+``clk`` the spread from the mean is at most 20.7 ps at SS, 21.8 ps at TT and 25.3 ps at FF (r22
+sign-off, limit 50 ps). The largest ``tck`` arrival is the falling-edge ``u_tap.tap_tdo`` on the
+ungated branch. The mean of ``aclk`` is 23.7 ps ahead of that of ``clk`` at SS and 19.9 ps at FF,
+inside the setup uncertainty of section 2.
 
 3 Resets
 ========
@@ -93,30 +96,31 @@ The following rules apply at the chip level.
   high.
 
 The raw resets are timed inside the block as asynchronous inputs with a 1.0 ns maximum delay.
-r15 sign-off met it with +325.0 ps at SS (``trst_n`` to the TAP state register).
+r22 sign-off met it with +315.5 ps at SS (recovery from ``trst_n`` to the instruction register,
+``u_tap.ir[0]``).
 
 4 Port timing
 =============
 
 Every port is registered inside the block. The budgets are the time left outside the block,
 counted from the mean clock arrival at the block's registers (section 2). The minimum delay of
-every input is 0. The budgets and the slack that r15 sign-off left inside them in mode func are
+every input is 0. The budgets and the slack that r22 sign-off left inside them in mode func are
 given in the following table. Setup is tightest at SS and hold at FF for every group of ports.
 
 ===============================  =====  ==========  =========  ===================  =================
 Ports                            Dir    Clock       Budget     Setup slack at SS    Hold slack at FF
 ===============================  =====  ==========  =========  ===================  =================
-``in*_tdata``, ``in*_tvalid``    in     ``clk``     0.45 ns    +33.8 ps             +37.3 ps
-``in*_tready``                   out    ``clk``     0.45 ns    +286.8 ps            +105.4 ps
-``out*_tready``                  in     ``clk``     0.40 ns    +67.0 ps             +35.6 ps
-other ``out*``                   out    ``clk``     0.40 ns    +55.8 ps             +64.0 ps
-``est*``                         out    ``clk``     0.40 ns    +167.0 ps            +73.7 ps
-``s_axi_*``                      in     ``aclk``    1.0 ns     +492.6 ps            +73.5 ps
-``s_axi_*``                      out    ``aclk``    1.0 ns     +458.6 ps            +116.1 ps
-``tap_tms``, ``tap_tdi``         in     ``tck``     8 ns       +11.52 ns            not reported
-``tap_tdo``                      out    ``tck``     8 ns       +1.61 ns             +10.17 ns
-``scan_in``                      in     ``clk``     0.40 ns    +203.3 ps            +48.2 ps
-``scan_out``                     out    ``clk``     0.40 ns    +331.9 ps            +34.0 ps
+``in*_tdata``, ``in*_tvalid``    in     ``clk``     0.45 ns    +2.4 ps              +29.0 ps
+``in*_tready``                   out    ``clk``     0.45 ns    +265.9 ps            +61.7 ps
+``out*_tready``                  in     ``clk``     0.40 ns    +22.0 ps             +45.6 ps
+other ``out*``                   out    ``clk``     0.40 ns    +116.0 ps            +40.8 ps
+``est*``                         out    ``clk``     0.40 ns    +98.5 ps             +68.7 ps
+``s_axi_*``                      in     ``aclk``    1.0 ns     +427.3 ps            +28.4 ps
+``s_axi_*``                      out    ``aclk``    1.0 ns     +587.1 ps            +28.7 ps
+``tap_tms``, ``tap_tdi``         in     ``tck``     8 ns       +11.50 ns            not reported
+``tap_tdo``                      out    ``tck``     8 ns       +1.62 ns             +10.16 ns
+``scan_in``                      in     ``clk``     0.40 ns    +198.6 ps            +46.8 ps
+``scan_out``                     out    ``clk``     0.40 ns    +366.0 ps            +39.7 ps
 ===============================  =====  ==========  =========  ===================  =================
 
 Sign-off reports the worst path of each endpoint in each path group. The output rows therefore
@@ -178,25 +182,25 @@ their pins.
 =========  ==========  ===================================================================
 Mode       Power       Source
 =========  ==========  ===================================================================
-func       87.7 mW     r21 sign-off, activity of the workload run, TT
-shift      22.7 mW     r21, ``make mode-power``, vectorless at 100 MHz
-capture    212.6 mW    r21, ``make mode-power``, vectorless, one at-speed cycle
-mbist      63.6 mW     r21, ``make mode-power``, vectorless; clock network 20.6 mW
+func       87.7 mW     r22 sign-off, activity of the workload run, TT
+shift      22.7 mW     r22, ``make mode-power``, vectorless at 100 MHz
+capture    212.6 mW    r22, ``make mode-power``, vectorless, one at-speed cycle
+mbist      63.6 mW     r22, ``make mode-power``, vectorless; clock network 20.6 mW
 =========  ==========  ===================================================================
 
-The functional power divides as in the following table (r15 sign-off).
+The functional power divides as in the following table (r22 sign-off).
 
 =======================  ========  =======================  ========
 Kind                     mW        Group                    mW
 =======================  ========  =======================  ========
-internal                 63.27     clock network            18.02
-switching                19.91     registers                23.91
-leakage                  1.44      combinational logic      19.97
-SRAM addition            1.60      macros                   24.32
-total                    86.22     total                    86.22
+internal                 65.21     clock network            20.03
+switching                19.48     registers                23.94
+leakage                  1.44      combinational logic      19.44
+SRAM addition            1.60      macros                   24.31
+total                    87.73     total                    87.72
 =======================  ========  =======================  ========
 
-The eight macros draw 22.72 mW by their Liberty view. Each macro is taken at 3 mW when active, so
+The eight macros draw 22.71 mW by their Liberty view. Each macro is taken at 3 mW when active, so
 1.60 mW is added over the window and is not split by kind. In mbist mode all eight macros are
 accessed in every ``clk`` cycle.
 
@@ -204,15 +208,15 @@ accessed in every ``clk`` cycle.
 -----------
 
 The static IR drop allowed inside the block is 2.4% of the supply (16.8 mV at 0.70 V) at the
-workload's power, which is 3% at 1.25 times that power. The drop of each rail in r15 sign-off is
+workload's power, which is 3% at 1.25 times that power. The drop of each rail in r22 sign-off is
 given in the following table. The supply was held ideal at 100 source points per rail, five
 points on each of the two M9 straps under every bump pad of the rail's net.
 
 ======  ============  ==========  =========  ===========================================
 Rail    Worst drop    Share       Average    Worst point
 ======  ============  ==========  =========  ===========================================
-VDD     9.17 mV       1.31%       3.09 mV    clock buffer at (382.2, 15.9) um
-VSS     9.42 mV       1.35%       3.35 mV    clock load cell at (112.2, 5.9) um
+VDD     8.23 mV       1.18%       3.21 mV    clock buffer at (107.2, 45.1) um
+VSS     9.65 mV       1.38%       3.44 mV    SRAM clock buffer at (386.2, 68.6) um
 ======  ============  ==========  =========  ===========================================
 
 The drop of the bumps, the package and the chip's grid down to the block's M9 adds to these
@@ -240,7 +244,7 @@ mbist      0            0          ``clk`` 1 GHz, ``tck`` up to 50 MHz       ``r
 The block's TAP has no boundary-scan register and can be placed in the chip's TAP chain or reached
 on its own. MBIST is started and read through it with the sequence of the Balloch-MLS Interface,
 section 6.2. The 24 scan chains, their protocol and the hand-off table written by ``make chains``
-are described in the Balloch-MLS Interface, section 7. r15's final netlist passed the gate-level
+are described in the Balloch-MLS Interface, section 7. r22's final netlist passed the gate-level
 MBIST runs of sign-off and the shift simulation of every chain.
 
 8 Estimates and open items
@@ -259,18 +263,19 @@ Some figures above are estimates, and some effects are not covered, as listed be
   have been analysed.
 * One set of RC rules serves the slow and the fast corner.
 
-Three items were open in run r15. The data slew at the inputs of three output port buffers
-(``est5_cfo[1]``, ``out6_tdata[27]`` and ``out6_tdata[25]``) exceeds the 320 ps limit, by up to
-38.3 ps at SS. At TT, 61 of 25,453 clock pins exceed the 60 ps clock slew limit, with 109.1 ps at
-worst. The four-state simulation after reset reads ``out5_tag`` as unknown in the synthesized
-netlist, while the RTL passes. Bit 0 of its counter (``u_band5.sample_tag[0]``) is built as a
-gate that gives 1 for either value of its register but X in four-state simulation, and the carry
-spreads the X to all 16 bits.
+No sign-off check is open in run r22. The margins that are small are listed below, so that the
+chip can keep them in view.
 
-In run r21, clock slew, the four-state simulation and the data slew of those three buffers are
-closed, and four other port buffers miss the 320 ps limit at SS, by up to 22.5 ps: those of
-``est5_sfo[14]`` and ``est6_sfo[14]`` and two more. Synthesis merged the equal drift registers of
-the two bands, so one register drives a buffer at each band's stretch of the south edge.
+* Setup at SS is met by 2.4 ps, from ``in6_tvalid`` to ``u_band6.skid_ready``, inside the
+  0.45 ns input budget. A chip that delivers ``in6_tvalid`` later than the budget breaks it.
+* Hold at FF is met by 4.9 ps, on a scan path inside the block.
+* The data slew at the buffers of ``est5_sfo[13:14]`` and ``est6_sfo[13:14]`` is 311.3 ps at SS
+  against 320 ps. Synthesis merged the equal drift registers of the two bands, so one inverter
+  after the register drives a buffer at each band's stretch of the south edge. The ECO round
+  swapped those two inverters for their SLVT twins, which leaves their footprint and every wire
+  unchanged.
+* The block has 117,835 cells after synthesis against about 48,000 planned, and the router
+  needed 43.1 GB of memory.
 
 9 Views
 =======
@@ -341,7 +346,7 @@ Three limits of the model must be taken into account at the chip level.
 The routed block is extracted once with OpenRCX and the platform's ``rcx_patterns.rules``, which
 holds a single process corner. The three SPEF files are that one extraction. The via resistances
 are those of the platform's ``setRC.tcl``, as in sign-off's extraction, and on the database of run
-r15 the SPEF is the same as sign-off's but for its date line.
+r22 the SPEF is the same as sign-off's but for its date line.
 
 9.4 Constraints
 ---------------
@@ -358,9 +363,9 @@ The following table gives the arrivals added in functional mode, in ps.
 =======  ================  ================  ================
 Corner   ``clk``           ``aclk``          ``tck``
 =======  ================  ================  ================
-SS       326.9 / 376.0     158.3 / 181.0     333.5 / 382.1
-TT       251.3 / 288.8     122.2 / 139.4     261.4 / 298.7
-FF       210.9 / 241.0     102.7 / 116.9     222.8 / 254.2
+SS       367.2 / 419.9     350.0 / 394.3     350.7 / 400.2
+TT       282.8 / 323.9     268.2 / 302.0     272.1 / 309.6
+FF       237.5 / 270.3     224.0 / 252.1     229.6 / 260.6
 =======  ================  ================  ================
 
 9.5 Read-back
@@ -370,15 +375,15 @@ The wrapper ``tests/handoff/balloch_chip.v`` instantiates the block once and bri
 out under its own name. OpenROAD reads it with the technology LEF and the abstract, places the
 block at 10 um from the origin and checks that every signal pin of the placed instance lies on its
 layer at its place in the block, within one database unit. It also checks the supply straps and
-the obstructions of section 7.1. OpenSTA reads the wrapper with each corner's Liberty model and
+the obstructions of section 9.1. OpenSTA reads the wrapper with each corner's Liberty model and
 each mode's SDC, and compares the worst setup and hold slack of every input and the setup slack
 of every output with the block's own, timed from the routed database and SPEF of the same
 corner.
 
 A check agrees when the two slacks differ by no more than 8 ps plus, at an input, the derate
-share of section 7.2 taken from the port's worst path in the block. The 8 ps cover the port
+share of section 9.2 taken from the port's worst path in the block. The 8 ps cover the port
 transitions, which are ideal in the model and come from the port driver in the block. On the
-database of run r15 they moved the clock-to-output times by up to 5.8 ps at SS. In shift,
+database of run r22 they moved the clock-to-output times by up to 7.0 ps at SS. In shift,
 capture and MBIST modes the model still holds the arcs that the block's case values block, so
 there only a wrapper slack above the block's counts against the allowance. The read-back fails on
 any larger difference, on a port timed in the block and not on the wrapper, and on an SDC line
@@ -387,35 +392,38 @@ Liberty model with the arcs of ``in6_tvalid`` moved to 500 ps and on an abstract
 
 The following table gives the largest difference between the wrapper's slack and the block's in
 functional mode, with its share of the allowance, from ``make handoff`` on the database of run
-r15. A positive difference is optimistic.
+r22. A positive difference is optimistic.
 
 =======  ==============  ==============  =================
 Corner   Input setup     Input hold      Clock-to-output
 =======  ==============  ==============  =================
-SS       39.8 ps (0.90)  39.1 ps (0.94)  -5.8 ps (0.73)
-TT       31.0 ps (0.87)  27.0 ps (0.80)  -6.3 ps (0.79)
-FF       25.0 ps (0.81)  20.7 ps (0.70)  -6.0 ps (0.75)
+SS       41.1 ps (0.85)  40.2 ps (0.95)  -7.0 ps (0.88)
+TT       32.2 ps (0.84)  28.5 ps (0.82)  -6.8 ps (0.85)
+FF       25.9 ps (0.80)  22.2 ps (0.74)  -6.2 ps (0.78)
 =======  ==============  ==============  =================
 
-In the other modes no input check is more optimistic than in functional mode, and no
-clock-to-output time by more than 5.7 ps. The largest pessimism is in shift and
-capture modes, where the clock-to-output times of ``s_axi_arready``, ``s_axi_awready`` and
-``s_axi_wready`` read 134.3 ps (SS), 90.8 ps (TT) and 68.7 ps (FF) worse than in the block,
-because the model keeps paths that test mode blocks inside the block.
+In the other modes no input check takes a larger share of its allowance than in functional mode,
+and no clock-to-output time is optimistic by more than 6.1 ps. The largest pessimism is in shift
+and capture modes, where the clock-to-output time of ``s_axi_arready`` reads 91.9 ps (SS),
+68.9 ps (TT) and 53.8 ps (FF) worse than in the block, and those of ``s_axi_awready`` and
+``s_axi_wready`` up to 65.3 ps, because the model keeps paths that test mode blocks inside the
+block.
 
 9.6 Run times
 -------------
 
-The following table gives the run times of ``make handoff`` with two threads on the database of
-run r15. A run from an empty ``build/handoff`` took 81 minutes.
+The following table gives the run times of ``make handoff`` on the database of run r22, in two
+jobs of two threads at low priority beside the sign-off run of 12 jobs. The views and their
+read-back took 56 minutes from an empty ``build/handoff``. The power of the test modes took
+253 s to 262 s a mode, and the chain table and reports under a minute.
 
 ==================================================  ==============
 Step                                                Time
 ==================================================  ==============
-Abstract                                            42 s
-Netlists                                            13 s
-Extraction                                          99 s
-Liberty model, each corner                          173 s to 210 s
-SDC and block port timing, each mode and corner     190 s to 398 s
-Read-back                                           7 s
+Abstract                                            58 s
+Netlists                                            24 s
+Extraction                                          126 s
+Liberty model, each corner                          409 s to 619 s
+SDC and block port timing, each mode and corner     261 s to 1,025 s
+Read-back                                           6 s
 ==================================================  ==============

@@ -2637,17 +2637,30 @@ Every input's minimum delay is also 20 ps below zero in the flow, since r09's po
 hold by 5.3 ps at FF where the flow had read them as met. The sign-off modes keep their minimum
 delay of 0.
 
-The ECO stage (``flow/eco.tcl``) makes targeted edits on the routed database, timed with
-sign-off's extraction of it and shift mode's constraints with scan enable released. A clock leaf
-whose register slew exceeds 57 ps at SS is split into groups under buffers of their own, or its
-driver moves to a compact group, with the grouping that the clock-tree stage uses. A buffer goes midway on each data net over 310 ps, and a delay
-cell on each hold endpoint whose sign-off slack plus the edits' estimated change stays under 3 ps.
-Fill is removed only near the new cells, and every other cell stays locked. The detailed router still
-sweeps the whole die in its first two passes, with the route stage's memory (45.9 GB in run r14),
-so a round costs about half a route. In r14 the router twice stopped in its third pass on a pin
-without an access point (DRT-1231). The round then destroys that net's wire and routes again from
-pin access, and it did not finish in the time set aside for it, so the stage is not part of the chain to the
-GDS.
+The routed database first passes a names stage (``flow/names.tcl``), which renames every net that
+shares its name with an instance (the clock balance's delay buffers and the port ties). A SPEF
+reader takes a node of such a net for a pin of the instance, and Verilog readers refuse the
+netlist.
+
+The ECO stage (``flow/eco.tcl``) then makes targeted edits on the routed database, timed with
+sign-off's extraction of it and shift mode's constraints with scan enable released. A driver of a
+data net whose load slew exceeds 310 ps at SS is first swapped for its SLVT twin. The kit's LVT and
+SLVT views of a cell differ only in their implant layers, so the swap moves no pin and no wire,
+and the timer's slew with sign-off's extraction is exact. The swap is kept if every path through
+the cell keeps 3 ps of hold, and the net is done if its loads are then within sign-off's 320 ps.
+In run r22 two swaps closed the four port-buffer inputs of the merged drift register, and the
+stage then wrote the database without placing or routing anything.
+
+The other edits need new cells and a route. A clock leaf whose register slew exceeds 57 ps at SS
+is split into groups under buffers of their own, or its driver moves to a compact group, with the
+grouping that the clock-tree stage uses. A buffer goes midway on each data net that the swap did
+not close, and a delay cell on each hold endpoint whose sign-off slack plus the edits' estimated
+change stays under 3 ps. Fill is removed only near the new cells, and every other cell stays
+locked. The detailed router still sweeps the whole die in its first two passes, with the route
+stage's memory (45.9 GB in run r14), so such a round costs about half a route. In r14 the router
+twice stopped in its third pass on a pin without an access point (DRT-1231). The round then
+destroys that net's wire and routes again from pin access. This part has not yet finished a
+detailed route on any database.
 
 17.7 Routing and layout views
 -----------------------------

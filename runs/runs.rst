@@ -28,7 +28,9 @@ route, where the setup miss is again the scan-only path into ``u_tap.tap_tdo``. 
 it with the changes of r18 and r18a. Run r20 is a clean ``make signoff`` of that flow; it reached
 the GDS, and sign-off stopped on a net and an instance of one name in its netlist, so its slack
 and hold are the flow's at global route. Run r21 is ``make signoff`` of the renaming final stage
-on a copy of r20's build folder, and gives sign-off's slack and hold.
+on a copy of r20's build folder, and gives sign-off's slack and hold. Run r22 is ``make signoff``
+with the ECO round in the chain on a copy of r21's build folder, and its ECO swapped two drivers
+for their SLVT twins without moving a cell or a wire.
 
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
 Run    Window W          Stage reached      WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area (um2)  Record
@@ -59,4 +61,5 @@ r19    32                global route       -456.3      -456.3       +12.0   0  
 r19b   32                global route       -378.2      -388.8       +12.0   0                19,412      r19_port_registers.rst
 r20    32                GDS, clash         -378.2      -388.8       +12.0   0         0      19,412      r20_clean_signoff.rst
 r21    32                GDS                +2.4        0            +4.9    0         0      19,412      r20_clean_signoff.rst
+r22    32                GDS, ECO           +2.4        0            +4.9    0         0      19,412      r22_eco_signoff.rst
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================

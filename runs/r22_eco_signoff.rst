@@ -1,0 +1,159 @@
+===================================================================
+r22 The ECO round in the chain, and a threshold-voltage swap
+===================================================================
+
+Run r21 failed sign-off on the data slew of four output port buffers at SS, the worst at
+``output2890/A`` with 342.5 ps against 320 ps. The four are the buffers of ``est5_sfo[14]``,
+``est6_sfo[14]``, ``est5_sfo[13]`` and ``est6_sfo[13]``. Synthesis merged the equal drift
+registers of the two bands, so one INVx3_ASAP7_75t_L after the register drives a buffer at each
+band's stretch of the south edge, 236 um apart, with 62 fF of wire.
+
+Fix
+===
+
+The ECO round, until now outside the chain, sits between the router and the final views
+(commit 9b49603). It times the routed database with sign-off's own extraction of it, and a driver
+of a net over the slew limit is first swapped for the same cell of the faster threshold voltage.
+The kit's LVT and SLVT views of a cell differ only in their implant layers, which the stage
+compares shape by shape on the routing and cut layers before it swaps, so pins, wires and the
+extraction stay as they are, and the timer's slew with sign-off's parasitics is the one that
+sign-off will find. Only a miss that the swap leaves, or a hold or clock-leaf miss, brings the
+stage's placement and routing steps, which did not run here.
+
+The extraction that the ECO reads is made by ``signoff run --only parasitics`` on the routed
+database. On ``7_route`` the SPEF reader dropped the nodes of the 573 nets that share an
+instance's name (``STA-1652 ... pin clkdelay_461:12 not found``, over 1,000 lines), since it
+takes such a node for a pin of the instance. The renaming of those nets therefore moved from the
+final stage into a stage of its own (``flow/names.tcl``, ``7_named.odb``) ahead of the
+extraction. The final stage keeps only the check that no net shares an instance's name. On
+r21's ``7_route.odb`` that check stopped the stage, as it must
+(``Error: final.tcl, 25 net port_tie_0 still shares its name with an instance``).
+
+Run
+===
+
+r22 is a fresh clone beside the locked limits whose build folder is a copy of r21's. In it,
+``make eco`` of commit 9b49603 ran the three new steps on r21's routed database, and then
+``make signoff`` of commit 499d66c, which changes only ``signoff/pending``, took every stage up
+to the ECO over by its stamp and ran the final stage, sign-off and the project's own checks,
+with an empty home folder. r22 is therefore not a run from a clean checkout: its stages up to
+detailed routing are those of run r20. A first start of the extraction was stopped after a
+minute, because a manual extraction of ``7_route`` into the same folder was still running.
+
+The following table gives the steps that ran.
+
+==========================  ==========  ===================================================
+Stage                       Time        Note
+==========================  ==========  ===================================================
+names                       19 s        573 nets renamed
+extraction for the ECO      24 min      ``signoff run --only parasitics``, which also times
+                                        every mode and corner
+ECO                         242 s       2 drivers swapped, nothing placed or routed
+final and GDS               66 s
+==========================  ==========  ===================================================
+
+The ECO's report::
+
+    slew output2890/A 342.49 ps
+    slew output2889/A 331.75 ps
+    slew output2888/A 330.90 ps
+    slew output2887/A 329.91 ps
+    swap u_band5.est_sfo\[14\]: _108799_ INVx3_ASAP7_75t_L -> INVx3_ASAP7_75t_SL, worst load slew 311.3 ps, hold through it 123.9 ps
+    swap u_band5.est_sfo\[13\]: _108798_ INVx3_ASAP7_75t_L -> INVx3_ASAP7_75t_SL, worst load slew 300.2 ps, hold through it 125.4 ps
+    2 drivers swapped, 0 nets left for a buffer
+    no miss needs a new cell: placement and wires are unchanged
+
+r22's final DEF differs from r21's in these two lines only::
+
+    <     - _108798_ INVx3_ASAP7_75t_L + PLACED ( 209574 1890 ) FS ;
+    <     - _108799_ INVx3_ASAP7_75t_L + PLACED ( 210384 1620 ) N ;
+    >     - _108798_ INVx3_ASAP7_75t_SL + PLACED ( 209574 1890 ) FS ;
+    >     - _108799_ INVx3_ASAP7_75t_SL + PLACED ( 210384 1620 ) N ;
+
+Sign-off
+========
+
+The suite ran ``signoff run signoff/balloch_mls.toml -j 12 --record`` from 09:00 to 10:10 on
+2026-12-26. Every check passed::
+
+    PASS  electrical   25 of 25 items passed, 1919 s
+    PASS  slack        78 of 78 items passed, 1948 s
+    PASS  clocks       44 of 44 items passed, 3147 s
+    PASS  routing      6 of 6 items passed, 4164 s
+    SIGNOFF PASS balloch_mls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record's 19 figures equal those of r21 in ``runs/signoff.csv``, which the run rewrote with
+no change. The data slew at SS is now 311.3 ps at ``output2890/A``, and every other figure
+equals r21's, as the layout differs only in the two cells' threshold voltage.
+
+The following table compares r22 with r21. Each figure is sign-off's, in mode func at the
+corner named.
+
+=====================  ===================================  ===================================
+Item                   r21                                  r22
+=====================  ===================================  ===================================
+Verdict                FAIL, electrical                     PASS, 28 checks
+Data slew, worst       342.5 ps SS at output2890/A, 4 over  311.3 ps SS at output2890/A, none
+                                                            over; 252.8 TT, 225.2 FF
+Setup                  +2.4 ps SS, +135.2 TT, +209.0 FF     +2.4 ps SS, +135.2 TT, +209.0 FF
+Hold                   +16.5 ps SS, +12.4 TT, +4.9 FF       +16.5 ps SS, +12.4 TT, +4.9 FF
+Port skew, clk         20.7 ps SS, 21.8 TT, 25.3 FF         20.7 ps SS, 21.8 TT, 25.3 FF
+Clock slew at TT       46.9 ps at u_tap.dr[201]             46.9 ps at u_tap.dr[201]
+IR drop, worst rail    1.38% (VSS)                          1.38% (VSS), VDD 1.18%
+Power, peak window     87.7 mW                              87.7 mW
+Cells placed           139,247                              139,247
+Wire                   603,624 um                           603,624 um
+=====================  ===================================  ===================================
+
+The worst setup path is still ``in6_tvalid`` to ``u_band6.skid_ready`` at SS, met by 2.4 ps.
+In shift mode setup is +567.5 ps at SS, in mbist +15.2 ps; hold is +4.9 ps at FF in every mode.
+
+Own checks
+==========
+
+The suite's own checks ran after sign-off, from 10:10 to 10:30, and the suite ended
+``8 passed, 0 failed``. Their lines::
+
+    SCAN SHIFT PASS                                                  (make scan-shift)
+    SCAN SHIFT FAIL: 2 chains
+    scan-shift simulation failed on the damaged chains, as it must   (make scan-shift-case)
+    ok   port_registers             230 registers of 266 ports, 0 over 5.0 um from their pins
+    floorplan check: passed                                          (make check-final)
+    four-state: every scenario passed on build/balloch_mls/1_synth.v (make four-state)
+    four-state check failed on the damaged RTL, as it must           (make four-state-case)
+
+The clock report (``make clocks``) equals r21's: ``clk`` 336.8 to 414.2 ps at SS and 215.4 to
+279.2 ps at FF over 24,829 sinks, ``tck`` up to 577.1 ps at SS at the falling-edge
+``u_tap.tap_tdo``. The check of the final database still finds 177 ports without a port register
+by its rule (sample inputs through their enable multiplexers, AXI inputs through logic), as in
+r21, and it passes them.
+
+Hand-off
+========
+
+``make handoff`` ran on r22's final database in a second clone of commit 499d66c whose build
+folder links r22's final files, in two jobs of two threads at low priority beside the sign-off
+run. The read-back passed in every mode and corner (``handoff read-back: PASS``; func at SS:
+649 port checks, worst difference 41.1 ps against its allowance), and the chain table covers the
+24 chains and refused its damaged definitions. That run found two faults of the Makefile and
+scripts, fixed in commit 790030f, which changes no stage of the flow:
+
+- ``make handoff`` did not make the power of the test modes, because the list of those reports
+  was set below the rule that read it, where make saw it empty. ``make mode-power`` was run on
+  its own (shift 22.7 mW, capture 212.6 mW, mbist 63.6 mW, as r21).
+- ``make reports`` took, from the project's clock report, the last row of each clock instead of
+  the first, since the report's branch and gate tables have rows of the same shape. The reports
+  were collected again with the fix.
+
+Open and unchecked
+==================
+
+- r22 is not a run from a clean checkout. Its stages up to detailed routing are those of the
+  clean run r20 of commit cff1749, whose flow files equal those of 499d66c up to the router, and
+  the ECO's placement and routing steps, which a larger miss would need, have still not run to
+  the end of a detailed route.
+- Setup at SS is met by 2.4 ps and hold at FF by 4.9 ps.
+- The router peaked at 43.1 GB of the machine's 47.2 GB in r20.
+- Synthesis still merges the equal drift registers of the two bands. The swap meets the limit
+  with 8.7 ps of room, and a layout with longer nets there would need the ECO's buffer or one
+  register per port.

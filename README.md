@@ -14,63 +14,73 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Floorplan by unit](doc/layout.png)
 
-The picture is the placement of run r21's final layout (`make picture`, scripts/layout_picture.py),
+The picture is the placement of run r22's final layout (`make picture`, scripts/layout_picture.py),
 480.6 by 96.1 um, north up. Registers are coloured by unit, the other cells are grey, the eight
 SRAM macros are dark grey, and the ticks on the edges are the signal pins: sample inputs on the
 north edge, outputs and estimates on the south edge, and AXI, TAP and scan on the west edge.
 
 ## Results
 
-The table compares the targets with run r21 (runs/r20_clean_signoff.rst). Run r20 was `make
+The table compares the targets with run r22 (runs/r22_eco_signoff.rst). Run r20 was `make
 signoff` on a clone of commit cff1749 with empty build and home folders; it reached the GDS, and
-sign-off stopped on its netlist, which named 573 nets like instances. Run r21 is `make signoff` of
-commit 65f916c, whose final stage renames those nets, on a copy of r20's build folder, so only the
-final stage ran again. "r21 sign-off" is `signoff run signoff/balloch_mls.toml -j 12 --record` on
-that layout in all four modes at SS, TT and FF (runs/signoff.csv). Rows marked "listed" have a row
-in `signoff/pending`.
+sign-off stopped on its netlist, which named 573 nets like instances (runs/r20_clean_signoff.rst).
+Run r21 renamed those nets on a copy of r20's build and failed sign-off on the data slew of four
+port buffers. Run r22 is `make signoff` of commit 499d66c on a copy of r21's build: the names
+stage, sign-off's extraction of the routed database and the ECO round ran on r20's routed
+database, and the ECO swapped the two drivers of those buffers for their SLVT twins, with no cell
+moved and no wire changed. "r22 sign-off" is `signoff run signoff/balloch_mls.toml -j 12 --record`
+on that layout in all four modes at SS, TT and FF (runs/signoff.csv). Rows marked "listed" have a
+row in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +2.4 ps at SS (`in6_tvalid` to `u_band6.skid_ready`), +135.2 ps at TT, +209.0 ps at FF | r21 sign-off |
-| Hold, every mode, SS/TT/FF, extracted | >= 0 | met; worst +4.9 ps at FF, +12.4 ps at TT, +16.5 ps at SS | r21 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | **missed**: 4 port buffer inputs over 320 ps at SS, worst 342.5 ps at the `est6_sfo[14]` buffer; capacitance met; neither Liberty nor the SDC limits fanout (listed) | r21 sign-off |
-| Clock slew at TT | <= 60 ps | met; worst 46.9 ps of 25,453 clock pins | r21 sign-off |
-| Clock skew at the port registers | <= 50 ps from the mean | met; clk 20.7 ps at SS, 21.8 ps at TT, 25.3 ps at FF | r21 sign-off |
-| Static IR drop per rail | <= 2.4% at the workload's power | met; 1.38% on the worse rail, 100 source points a rail under the bumps' pads | r21 sign-off |
-| Power in the peak window | | 87.7 mW, SRAM estimate included; test modes estimated in the integration notes | r21 sign-off |
-| Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 603,624 um of wire | r21 sign-off |
-| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r21 sign-off |
+| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +2.4 ps at SS (`in6_tvalid` to `u_band6.skid_ready`), +135.2 ps at TT, +209.0 ps at FF | r22 sign-off |
+| Hold, every mode, SS/TT/FF, extracted | >= 0 | met; worst +4.9 ps at FF, +12.4 ps at TT, +16.5 ps at SS | r22 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst data slew 311.3 ps at SS at the `est6_sfo[14]` buffer (limit 320 ps), capacitance 14.1 of 23.0 fF; neither Liberty nor the SDC limits fanout | r22 sign-off |
+| Clock slew at TT | <= 60 ps | met; worst 46.9 ps of 25,453 clock pins | r22 sign-off |
+| Clock skew at the port registers | <= 50 ps from the mean | met; clk 20.7 ps at SS, 21.8 ps at TT, 25.3 ps at FF | r22 sign-off |
+| Static IR drop per rail | <= 2.4% at the workload's power | met; 1.38% on the worse rail, 100 source points a rail under the bumps' pads | r22 sign-off |
+| Power in the peak window | | 87.7 mW, SRAM estimate included; test modes estimated in the integration notes | r22 sign-off |
+| Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 603,624 um of wire | r22 sign-off |
+| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r22 sign-off |
 | Global route overflow | 0 | 0 (19.08% of resources used) | r20 |
 | Detailed route | 0 violations | 0 after 8 passes; 3 h 6 min at 12 threads, 43.1 GB peak, no swap space | r20 |
-| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r21 sign-off bench |
-| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r21 sign-off bench |
-| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r21 sign-off bench |
-| Update latency, tracker idle | <= 16 cycles | 11 cycles | r21 sign-off bench |
-| RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% and 98.3% | r21 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 18 of 20 control caught by the top bench alone (3 survivors named in the sign-off log) | r21 sign-off |
-| Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 59.8% final (fill left out) | r21 sign-off |
-| Size | about 48,000 cells | 117,835 cells after synthesis (W = 32), 139,247 placed (listed) | r21 sign-off |
-| Four-state simulation after reset | no unknown control output | pass on the RTL and r20's synthesized netlist; the damaged case fails | r20, `make four-state four-state-case` |
+| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r22 sign-off bench |
+| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r22 sign-off bench |
+| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r22 sign-off bench |
+| Update latency, tracker idle | <= 16 cycles | 11 cycles | r22 sign-off bench |
+| RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% and 98.3% | r22 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 18 of 20 control caught by the top bench alone (3 survivors named in the sign-off log) | r22 sign-off |
+| Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 59.8% final (fill left out) | r22 sign-off |
+| Size | about 48,000 cells | 117,835 cells after synthesis (W = 32), 139,247 placed (listed) | r22 sign-off |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and on the synthesized netlist of r20, which r22 shares; the damaged case fails | r22, `make four-state four-state-case` |
 | Ring replay protocol, Murphi | no error, no deadlock | both models complete without error at 4 words and 2 FIFO entries | `make model` on f9aeb4d |
-| Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.05%, every link as defined; 230 port registers, worst 2.67 um | r21, `make check-final` |
-| Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r21, `make scan-shift scan-shift-case` |
-| Hand-off views read back in a chip wrapper | within the stated allowance | pass in every mode and corner | r21, `make handoff` steps |
+| Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.05%, every link as defined; 230 port registers, worst 2.67 um | r22, `make check-final` |
+| Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r22, `make scan-shift scan-shift-case` |
+| Hand-off views read back in a chip wrapper | within the stated allowance | pass in every mode and corner; at most 0.95 of the allowance (40.2 of 42.2 ps, hold of `scan_in[22]` at SS) | r22, `make handoff` |
 
 ## Status
 
-The block is not signed off. Run r21's sign-off ended SIGNOFF FAIL with 27 checks passed and one
-failed: electrical, on the data slew of four port buffers at SS. The cause is in synthesis: the
-drift estimates of the two bands are equal, so Yosys merged their output registers, and one register
-now drives a buffer at each band's stretch of the south edge over a long net. The item is listed.
-Its fix at the cause, one register per port kept in synthesis, needs a full run; the ECO stage,
-which puts a buffer midway on such a net, has still not run to a routed database, because its
-router needs the machine's memory alone for one to three hours.
+The block is signed off. Run r22's sign-off ended SIGNOFF PASS with 28 checks passed, and the
+release run, `signoff run signoff/balloch_mls.toml --release` on the same build, ended SIGNOFF
+PASS with 29 checks passed, the record among them. Release 1.0 is the tag `v1.0`, on the commit
+that adds its record (runs/release_1.0.rst). Its RTL, constraints, flow and sign-off
+configuration equal those of commit 499d66c, which r22 built and signed off.
 
-Closed since r17 are the port-register skew (49.2 to 20.7 ps), the four-state miss, and the hold
-margin at FF (+1.9 to +4.9 ps); the clock balance took the tree's hold buffers from 17,782 to
-11,566 and the placed cells from 145,982 to 139,247. Setup at SS is met by 2.4 ps only. r21 is not
-a run from a clean checkout: the clean run of the same flow, r20, reached the GDS, and only its
-final stage differs. Release 1.0 has not been made, since the release run needs a passing layout.
+Closed since r21 is the data slew of the four port buffers that one merged drift register drives
+at both bands' stretches of the south edge: the ECO round swapped their two drivers for SLVT twins
+of the same footprint (342.5 to 311.3 ps at SS). The names stage now renames the nets that share an
+instance's name before sign-off's extraction of the routed database is read.
+
+Still open or thin:
+
+- r22 is not a run from a clean checkout: its stages up to detailed routing are those of the clean
+  run r20 of commit cff1749, whose flow files up to the router equal 499d66c's.
+- Setup at SS is met by 2.4 ps, hold at FF by 4.9 ps, and the worst data slew has 8.7 ps of room.
+- The block has 117,835 cells after synthesis against about 48,000 planned (listed), and the
+  router peaked at 43.1 GB of the machine's 47.2 GB.
+- The ECO's steps for a miss that a swap cannot fix (buffers, local placement and an incremental
+  detailed route) have never run to the end of a detailed route.
 
 RTL freeze was declared at commit 3a36348. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit; commit 441b355 names the failing
@@ -102,9 +112,11 @@ minutes for sign-off and 16 for the own checks. Run r17, with trials beside it, 
 to the GDS and 55 minutes for sign-off. Run r20, from a clean checkout of commit cff1749, took
 4 h 20 min to the GDS (detailed route 3 h 6 min at 12 threads, peak 43.1 GB). After a failed flow step, the later steps
 are counted as failed without running. Single stages are
-`make synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`, `route`, `eco` (not in
-the chain yet; it takes sign-off's extraction of `7_route` from a sign-off run of its own) and `final`,
-each redone only when the content of its inputs or settings changed.
+`make synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`, `route`, `names`, `eco`
+and `final`, each redone only when the content of its inputs or settings changed. The ECO round
+times the routed database with sign-off's own extraction of it, made by `signoff run --only
+parasitics` in build/signoff/route (24 minutes in r22), and fixes a slew miss first by swapping the
+driver for its SLVT twin of the same footprint.
 
     make model
 
