@@ -2015,6 +2015,7 @@ module balloch_mls_tb;
     mbist_start_alone();
     drain_and_compare();
     compare_counters();
+    mbist_core_reset();
   endtask
 
   // Start without select launches nothing, so the status of the last run
@@ -2037,6 +2038,44 @@ module balloch_mls_tb;
     u_tap.scan_dr('0, 9, bits_out);
     if (bits_out[8:0] !== status) begin
       fail($sformatf("MBIST status %b after start alone, %b before", bits_out[8:0], status));
+    end
+  endtask
+
+  // rst_n reseeds every MISR within a few clk cycles, but the TAP keeps
+  // reporting the old done until its synchronizer has seen done low. A
+  // capture in that tck cycle must therefore read the seed in every macro.
+  task automatic mbist_core_reset();
+    logic [511:0] bits_out;
+    logic [63:0]  signature;
+
+    u_tap.load_ir(IR_MBIST_SIG);
+    u_tap.move(1'b1);
+    u_tap.move(1'b0);
+    fork
+      begin
+        clocks(0);
+        pulse_core_reset(CORE_RESET_CYCLES);
+      end
+      u_tap.shift_from_capture('0, 512, 0, bits_out);
+    join
+    for (int m = 0; m < 8; m++) begin
+      signature = bits_out[64*m +: 64];
+      if (signature !== mls_model_mbist::MISR_SEED) begin
+        fail($sformatf("MBIST signature of macro %0d captured right after rst_n is %h, seed %h", m, signature,
+                       mls_model_mbist::MISR_SEED));
+      end
+    end
+
+    // done, pass and signature cleared
+    u_tap.load_ir(IR_MBIST_STATUS);
+    u_tap.scan_dr('0, 9, bits_out);
+    if (bits_out[8:0] !== 9'h0) begin
+      fail($sformatf("MBIST status %b after rst_n", bits_out[8:0]));
+    end
+    u_tap.load_ir(IR_MBIST_SIG);
+    u_tap.scan_dr('0, 512, bits_out);
+    if (bits_out !== '0) begin
+      fail("MBIST signatures not cleared after rst_n");
     end
   endtask
 

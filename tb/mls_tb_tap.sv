@@ -55,9 +55,16 @@ module mls_tb_tap (
   // Pause and comes back through Exit2.
   task automatic shift(input logic [MAX_BITS-1:0] bits_in, input int count, input int pause_at,
                        output logic [MAX_BITS-1:0] bits_out);
+    move(1'b0);
+    shift_from_capture(bits_in, count, pause_at, bits_out);
+  endtask
+
+  // The rest of a scan entered at Capture, one tck cycle ahead of the
+  // capture edge
+  task automatic shift_from_capture(input logic [MAX_BITS-1:0] bits_in, input int count, input int pause_at,
+                                    output logic [MAX_BITS-1:0] bits_out);
     logic bit_out;
     bits_out = '0;
-    move(1'b0);
     move(1'b0);
     for (int i = 0; i < count; i++) begin
       step(i == count - 1 || i == pause_at - 1, bits_in[i], bit_out);
