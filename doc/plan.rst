@@ -2155,6 +2155,13 @@ while a new start is pending. Because pass and signature are static while the
 reported done is 1, their paths from the engines to the TAP are timing
 exceptions (false paths) and need no synchronizer.
 
+A core reset is the one exception. It clears done, pass and the fail flags
+and loads the seed into every MISR within five clk cycles, but the reported
+done falls only at the second tck edge after that. A capture in that tck
+cycle therefore reads done with every pass bit 0 and the seed as every
+signature. If the capture edge falls within the five clk cycles, the captured
+bits can be any mix of the old and the new values.
+
 15.2.3 Start and done handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2782,7 +2789,8 @@ axi                every register's reset value, write and read, each byte lane 
 tap                BYPASS, IDCODE, instruction capture, a data scan through Pause-DR
 mbist              a pass with signatures equal to the model's, MBIST started during a backpressured
                    replay, ``trst_n`` pulsed within a March element, ``trst_n`` raised with ``tck``
-                   parked, start without select after a run
+                   parked, start without select after a run, a core reset in the tck cycle before a
+                   capture of MBIST_SIG, which reads the seed in every macro
 mbist_fault        a stuck bit in one macro, reported as that macro's fail with the model's signature
                    (two runs, bit 17 of 5 GHz macro 2 stuck at 1 and bit 5 of 6 GHz macro 1 stuck
                    at 0)
@@ -2834,20 +2842,19 @@ because P01 cannot become negative under the updates of section 7.2.
 20.4 Mutant survivors
 ---------------------
 
-With the default draw the benches catch 29 of the 30 mutants over all modules and 18 of the 20 in
-control logic. By the reasoning in the following table, none of the three survivors can change a
-port of the block. The prover does not settle them within its time limit, and they were not
-checked by simulation either.
+With the default draw the benches catch 29 of the 30 mutants over all modules and 19 of the 20 in
+control logic. By the reasoning in the following table, neither of the two survivors can change a
+port of the block. The prover does not settle them within its time limit.
 
 =================================  ==============================================================
 Mutant                             Why no port shows it
 =================================  ==============================================================
-bit 25 of the 15-tap half-band     The stage's input is saturated to 16 bits and its coefficients
-accumulator stuck at 1 in the      sum to 376/256 in magnitude, so the accumulator stays below
-saturation test of ``out_q``       2^24 and its top three bits are never 011.
-``~rst_n`` stuck at 0 in the       Every launch seeds the MISR and clears the fail flags in the
-MBIST ``seed_load``                first 16 cycles of M0, and the TAP reads pass and signature
-                                   only with done, which only a complete run sets.
+bit 25 of the 15-tap half-band     Each lane adds each of its ten terms once per output, and a
+accumulator stuck at 1 in the      term is at most its power of two times a full-scale operand.
+saturation test of ``out_q``       With 16-bit inputs this bounds the sum by 2^22 for the centre
+                                   tap and 152 * 2^16 for the pair sums, even when the lines move
+                                   during a read. The accumulator therefore stays below 2^24, and
+                                   its top three bits are never 011.
 ``step == LAST_STEP`` inverted     ``corr_q`` is then loaded in every step but 31, and in step 30
 for the detector's ``corr_q``      it takes the final value, because the running sums settle
                                    before the normalization reads them in step 18. The vectoring
