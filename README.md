@@ -72,6 +72,15 @@ at both bands' stretches of the south edge: the ECO round swapped their two driv
 of the same footprint (342.5 to 311.3 ps at SS). The names stage now renames the nets that share an
 instance's name before sign-off's extraction of the routed database is read.
 
+After the release, commit 9b9b460 added a check to the bench's `mbist` run: a capture of the
+signatures in the tck cycle of a core reset must read the seed in every macro. It catches the
+surviving mutant of the MBIST seed load, so `signoff run --only design,bench,coverage,mutants` on
+it catches 29 of 30 mutants and 19 of 20 in control logic, and the gate simulation of sign-off
+(`signoff run --only gatesim` on r22's final netlist) passes with it. The two other survivors are
+argued unobservable at the ports in the specification, section 20.4. A side-by-side simulation of
+each unit with and without its mutant, outside the repository, found no difference where the
+output is read; no proof settles them.
+
 Still open or thin:
 
 - r22 is not a run from a clean checkout: its stages up to detailed routing are those of the clean
