@@ -210,21 +210,19 @@ $(OUT)/7_named.odb: $(OUT)/stamp.names
 	$(TIMED) $(OPENROAD) -log $(LOGS)/7_named.log flow/names.tcl
 
 # The ECO round sits between the router and the final views. It times the
-# routed database with sign-off's extraction of it, made by a sign-off run of
-# its own on 7_named, and fixes a slew miss first by swapping the driver for
-# its faster twin of the same footprint, which leaves every wire as it is.
+# routed database with an extraction made as sign-off makes its own, and
+# fixes a slew miss first by swapping the driver for its faster twin of the
+# same footprint, which leaves every wire as it is.
 # Only a miss that needs a new cell brings its placement and routing steps,
 # which have not yet run to the end of a detailed route on any database
 # (runs/r12_clean_jemalloc.rst).
-ROUTE_SIGNOFF         := build/signoff/route
-export ECO_PARASITICS := $(ROUTE_SIGNOFF)/parasitics/SS.spef
+export ECO_PARASITICS := $(OUT)/7_named.spef
 
 $(OUT)/stamp.route_parasitics: $(OUT)/7_named.odb FORCE
-	$(call stamp,$(OUT)/7_named.odb $(SIGNOFF_CONFIG))
+	$(call stamp,flow/common.tcl flow/extract.tcl flow/route_spef.tcl $(OUT)/7_named.odb)
 
 $(ECO_PARASITICS): $(OUT)/stamp.route_parasitics
-	rm -rf $(ROUTE_SIGNOFF)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=7_named -j $(THREADS) --out $(ROUTE_SIGNOFF)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/7_named_spef.log flow/route_spef.tcl
 
 $(OUT)/stamp.eco: $(OUT)/7_named.odb $(ECO_PARASITICS) FORCE
 	$(call stamp,flow/common.tcl flow/clock_groups.tcl flow/eco.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_named.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
@@ -461,7 +459,7 @@ $(HANDOFF)/netlist/$(DESIGN).sim.v: $(HANDOFF_STAMPS)/netlist
 
 # One extraction gives all three corners (see the script).
 $(HANDOFF_STAMPS)/spef: $(OUT)/6_final.gds FORCE
-	$(call stamp,$(HANDOFF_FINAL) flow/common.tcl flow/handoff_spef.tcl)
+	$(call stamp,$(HANDOFF_FINAL) flow/common.tcl flow/extract.tcl flow/handoff_spef.tcl)
 
 $(HANDOFF_SPEF): $(HANDOFF_STAMPS)/spef
 	@mkdir -p $(HANDOFF)/logs

@@ -2650,7 +2650,9 @@ reader takes a node of such a net for a pin of the instance, and Verilog readers
 netlist.
 
 The ECO stage (``flow/eco.tcl``) then makes targeted edits on the routed database, timed with
-sign-off's extraction of it and shift mode's constraints with scan enable released. A driver of a
+shift mode's constraints, scan enable released, and an extraction made with sign-off's rules and
+via resistances (``flow/route_spef.tcl``), which on run r22's database gave sign-off's SPEF but
+for its date line. A driver of a
 data net whose load slew exceeds 310 ps at SS is first swapped for its SLVT twin. The kit's LVT and
 SLVT views of a cell differ only in their implant layers, so the swap moves no pin and no wire,
 and the timer's slew with sign-off's extraction is exact. The swap is kept if every path through

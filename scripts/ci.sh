@@ -17,23 +17,58 @@ failures=""
 # are then counted as failed without running.
 flow_failed=0
 
+pass_step() {
+  passed=$((passed + 1))
+  echo "pass: $1"
+}
+
+fail_step() {
+  failed=$((failed + 1))
+  failures="$failures $1"
+  echo "FAIL: $1 ($2)"
+}
+
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   if [ "$flow_failed" -eq 1 ]; then
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL: $name (not run: the flow failed)"
+    fail_step "$name" "not run: the flow failed"
     return
   fi
   if "$@" > "build/$suite/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass: $name"
+    pass_step "$name"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL: $name (build/$suite/$name.log)"
+    fail_step "$name" "build/$suite/$name.log"
+  fi
+  tail -n 25 "build/$suite/$name.log"
+}
+
+# A step in the background, collected later by its name. The own checks
+# that read only the final build run beside sign-off instead of after it.
+background_pid=""
+start_step() {
+  local name=$1
+  shift
+  echo "=== $name: $* (in the background)"
+  background_pid=""
+  if [ "$flow_failed" -eq 0 ]; then
+    "$@" > "build/$suite/$name.log" 2>&1 &
+    background_pid=$!
+  fi
+}
+
+finish_step() {
+  local name=$1
+  echo "=== $name: collected"
+  if [ -z "$background_pid" ]; then
+    fail_step "$name" "not run: the flow failed"
+    return
+  fi
+  if wait "$background_pid"; then
+    pass_step "$name"
+  else
+    fail_step "$name" "build/$suite/$name.log"
   fi
   tail -n 25 "build/$suite/$name.log"
 }
@@ -56,13 +91,15 @@ case "$suite" in
   signoff)
     step flow            make final
     case " $failures " in *" flow "*) flow_failed=1 ;; esac
-    step signoff         full_signoff
+    start_step signoff   full_signoff
     step scan_shift      make scan-shift
     step scan_shift_case make scan-shift-case
     step check_final     make check-final
-    step clocks          make clocks
     step four_state      make four-state
     step four_state_case make four-state-case
+    finish_step signoff
+    # The clock report reads sign-off's extraction.
+    step clocks          make clocks
     ;;
   *)
     echo "unknown suite $suite"

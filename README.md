@@ -115,7 +115,8 @@ rebuilds everything from a clean checkout to GDS (`make final`), runs the full `
 and then the project's own checks: the scan-shift simulation of every chain of the final netlist
 and its damaged case, the four-state simulation after reset and its damaged case, the floorplan and
 chain check on the final database, and the clock report of insertion delay and skew at each corner.
-It runs outside CI. Run r15 took 4 h 3 min from a clean checkout of commit 149fb0d: 2 h 54 min
+The own checks run beside sign-off, except the clock report, which reads sign-off's extraction and
+follows it. It runs outside CI. Run r15 took 4 h 3 min from a clean checkout of commit 149fb0d: 2 h 54 min
 to the GDS (global route 10 min, detailed route 2 h 18 min at 12 threads, peak 43.8 GB), 53
 minutes for sign-off and 16 for the own checks. Run r17, with trials beside it, took 4 h 12 min
 to the GDS and 55 minutes for sign-off. Run r20, from a clean checkout of commit cff1749, took
@@ -123,9 +124,9 @@ to the GDS and 55 minutes for sign-off. Run r20, from a clean checkout of commit
 are counted as failed without running. Single stages are
 `make synth`, `scan`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`, `route`, `names`, `eco`
 and `final`, each redone only when the content of its inputs or settings changed. The ECO round
-times the routed database with sign-off's own extraction of it, made by `signoff run --only
-parasitics` in build/signoff/route (24 minutes in r22), and fixes a slew miss first by swapping the
-driver for its SLVT twin of the same footprint.
+times the routed database with an extraction made with sign-off's rules and via resistances
+(flow/route_spef.tcl, 89 s on r22's database, whose SPEF it reproduces but for the date line), and
+fixes a slew miss first by swapping the driver for its SLVT twin of the same footprint.
 
     make model
 
