@@ -84,7 +84,12 @@ output is read; no proof settles them.
 Still open or thin:
 
 - r22 is not a run from a clean checkout: its stages up to detailed routing are those of the clean
-  run r20 of commit cff1749, whose flow files up to the router equal 499d66c's.
+  run r20 of commit cff1749, whose flow files up to the router equal 499d66c's. Since the release,
+  commit 7ad5ab2 extracts the routed database for the ECO round with the project's own script (89 s
+  instead of a 24-minute sign-off run) and runs the own checks beside sign-off. `make final` of
+  that commit on a copy of r22's build wrote an ECO database byte-identical to r22's, so the final
+  stage did not run again. A clean `make signoff` of it has not run; by r20's and r22's step times it would take
+  about 5 h 40 min.
 - Setup at SS is met by 2.4 ps, hold at FF by 4.9 ps, and the worst data slew has 8.7 ps of room.
 - The block has 117,835 cells after synthesis against about 48,000 planned (listed), and the
   router peaked at 43.1 GB of the machine's 47.2 GB.
