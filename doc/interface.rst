@@ -357,6 +357,12 @@ The TAP clears start by itself once it has seen done go low and then high, so a 
 launched by shifting 0b11 into MBIST_CTRL again. Clearing select (0b00 or 0b01), or asserting
 ``trst_n``, stops a run in progress. Done then stays low and MBIST_STATUS reads 0.
 
+A core reset (``rst_n`` low) clears done and pass and loads the seed into every MISR within five
+``clk`` cycles, but the reported done falls only at the second ``tck`` edge after that. A capture
+in that ``tck`` cycle reads done with every pass bit 0, which looks like eight failing macros, and
+a capture within the five ``clk`` cycles can mix old and new bits. The tester must not read MBIST_STATUS or
+MBIST_SIG across a core reset.
+
 6.3 Macro numbering
 -------------------
 
