@@ -88,8 +88,10 @@ Still open or thin:
   commit 7ad5ab2 extracts the routed database for the ECO round with the project's own script (89 s
   instead of a 24-minute sign-off run) and runs the own checks beside sign-off. `make final` of
   that commit on a copy of r22's build wrote an ECO database byte-identical to r22's, so the final
-  stage did not run again. A clean `make signoff` of it has not run; by r20's and r22's step times it would take
-  about 5 h 40 min.
+  stage did not run again. Run r23, `make grt` of commit 71f92a1 from an empty build and home
+  folder, wrote a global-route database byte-identical to r20's (synthesis 299 s, placement
+  919 s, clock tree 664 s, global route 480 s). Its detailed route, ECO, sign-off and own checks
+  have not run; by r20's and r22's step times they would take about 4 h 30 min.
 - Setup at SS is met by 2.4 ps, hold at FF by 4.9 ps, and the worst data slew has 8.7 ps of room.
 - The block has 117,835 cells after synthesis against about 48,000 planned (listed), and the
   router peaked at 43.1 GB of the machine's 47.2 GB.
