@@ -157,3 +157,25 @@ Open and unchecked
 - Synthesis still merges the equal drift registers of the two bands. The swap meets the limit
   with 8.7 ps of room, and a layout with longer nets there would need the ECO's buffer or one
   register per port.
+
+r23 up to global route
+======================
+
+Run r23 is ``make grt`` of commit 71f92a1 on a fresh clone beside the locked limits, with empty
+build and home folders, started at 11:40 on 2026-12-26 beside a ``.ci/run`` of the same flow.
+It stopped at global route by design, as the detailed route would not have ended in the time
+left. Its stitched netlist, scan chain definitions, clock-tree and global-route reports and
+``6_grt.odb`` are byte-identical to r20's. Its synthesized netlist differs from r20's only in the
+order of two equal assignments.
+
+==================  ==============  ==============
+Stage               r20             r23
+==================  ==============  ==============
+synthesis           385 s           299 s
+placement           1,235 s         919 s
+clock tree          1,366 s         664 s
+global route        1,052 s         480 s
+==================  ==============  ==============
+
+r20's times include the trials that ran beside it. r23's detailed route and everything after it
+have not run.
