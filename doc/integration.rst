@@ -62,7 +62,7 @@ from 215.4 to 279.2 ps at FF, the SRAM pins being the earliest. At the 596 port 
 ``clk`` the spread from the mean is at most 20.7 ps at SS, 21.8 ps at TT and 25.3 ps at FF (r22
 sign-off, limit 50 ps). The largest ``tck`` arrival is the falling-edge ``u_tap.tap_tdo`` on the
 ungated branch. The mean of ``aclk`` is 23.7 ps ahead of that of ``clk`` at SS and 19.9 ps at FF,
-inside the setup uncertainty of section 2.
+and sign-off times the crossing between the two with these insertions.
 
 3 Resets
 ========
