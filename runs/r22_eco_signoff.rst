@@ -179,3 +179,17 @@ global route        1,052 s         480 s
 
 r20's times include the trials that ran beside it. r23's detailed route and everything after it
 have not run.
+
+ECO route trial
+===============
+
+To try the ECO's placement and routing steps, ``flow/eco.tcl`` of commit 4feb223 ran on r22's
+``7_named.odb`` with the hold margin raised from 3 to 8 ps (ECO_HOLD_MARGIN_PS=8), in a scratch
+folder, from 12:33 on 2026-12-26, with 12 router threads and nothing else running. It found 32
+hold endpoints under 8 ps at FF, made the two swaps of r22, placed 32 delay buffers, removed 1,019
+fill and decap cells around them and changed 32 routed nets. The detailed router's first pass
+took 29 minutes and ended at 749 violations, its second 30 minutes at 700, with a peak of
+45,015 MB. The 700 were 331 metal-spacing violations on M1, 367 on M2 and 2 cut-spacing
+violations on V5. The router cannot move M1 pin shapes, so these point at the placement of the
+new buffers and not at routing. The run was stopped at 13:47, in the third pass, and no
+database was written. The cause has not been found.

@@ -96,7 +96,9 @@ Still open or thin:
 - The block has 117,835 cells after synthesis against about 48,000 planned (listed), and the
   router peaked at 43.1 GB of the machine's 47.2 GB.
 - The ECO's steps for a miss that a swap cannot fix (buffers, local placement and an incremental
-  detailed route) have never run to the end of a detailed route.
+  detailed route) have never run to the end of a detailed route. A trial on r22's database with
+  32 hold buffers ended its second router pass at 700 violations, 698 of them metal spacing on
+  M1 and M2, and was stopped (runs/r22_eco_signoff.rst).
 
 RTL freeze was declared at commit 3a36348. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit; commit 441b355 names the failing
