@@ -122,8 +122,22 @@ foreach row $rows {
 # Gated branches are each one clock gate's subtree. The gate spread row
 # gives the lowest and highest of their means.
 puts $report ""
+# The tables list the clocks in the order of all_clocks, the branches of
+# each as ungated, gated, sram, and the gates by name, so that two runs of
+# one layout write the same file (the order in which the sinks come would
+# otherwise decide it).
 puts $report [format $header branch]
-dict for {key times} $kind_times {
+set kind_keys {}
+foreach clock [all_clocks] {
+  foreach kind {ungated gated sram} {
+    set key [list [get_name $clock] $kind]
+    if {[dict exists $kind_times $key]} {
+      lappend kind_keys $key
+    }
+  }
+}
+foreach key $kind_keys {
+  set times [dict get $kind_times $key]
   puts $report [spread_line {*}$key {*}[spread $times]]
   if {[lindex $key 1] eq "gated"} {
     set means {}
@@ -138,9 +152,12 @@ dict for {key times} $kind_times {
 
 puts $report ""
 puts $report [format $header gate]
-dict for {key times} $branch_times {
-  if {[lindex $key 1] ni {ungated sram}} {
-    puts $report [spread_line {*}$key {*}[spread $times]]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach key [lsort -index 1 [dict keys $branch_times]] {
+    if {[lindex $key 0] eq $name && [lindex $key 1] ni {ungated sram}} {
+      puts $report [spread_line {*}$key {*}[spread [dict get $branch_times $key]]]
+    }
   }
 }
 close $report
