@@ -178,7 +178,7 @@ global route        1,052 s         480 s
 ==================  ==============  ==============
 
 r20's times include the trials that ran beside it. r23's detailed route and everything after it
-have not run.
+ran later in the same folder, to SIGNOFF PASS (runs/r23_clean_signoff.rst).
 
 ECO route trial
 ===============
@@ -187,9 +187,40 @@ To try the ECO's placement and routing steps, ``flow/eco.tcl`` of commit 4feb223
 ``7_named.odb`` with the hold margin raised from 3 to 8 ps (ECO_HOLD_MARGIN_PS=8), in a scratch
 folder, from 12:33 on 2026-12-26, with 12 router threads and nothing else running. It found 32
 hold endpoints under 8 ps at FF, made the two swaps of r22, placed 32 delay buffers, removed 1,019
-fill and decap cells around them and changed 32 routed nets. The detailed router's first pass
-took 29 minutes and ended at 749 violations, its second 30 minutes at 700, with a peak of
-45,015 MB. The 700 were 331 metal-spacing violations on M1, 367 on M2 and 2 cut-spacing
-violations on V5. The router cannot move M1 pin shapes, so these point at the placement of the
-new buffers and not at routing. The run was stopped at 13:47, in the third pass, and no
-database was written. The cause has not been found.
+fill and decap cells around them and changed 32 routed nets. The detailed router's count stood
+at 749 violations at its first progress line, 3 minutes into the first pass and before any batch
+of its workers had ended, so the 749 were there before it routed anything. The first pass took
+29 minutes and ended at 749, the second 30 minutes at 700, with a peak of 45,015 MB. The 700 were
+331 metal-spacing violations on M1, 367 on M2 and 2 cut-spacing violations on V5. The run was
+stopped at 13:47, in the third pass, and no database was written.
+
+The router's own check
+----------------------
+
+Two scratch runs of the router's own checker (``drt::check_drc -box``, OpenROAD 26Q2) looked for
+those violations on 2026-12-26, the first beside run r23's router and the second beside its
+sign-off, both with their out-of-memory score raised.
+
+- ``flow/eco.tcl`` of commit 0db1242, cut off before its detailed route, on r22's ``7_named.odb``
+  with the same hold margin and parasitics as the trial: the same 32 buffers were placed, and the
+  checker found no violation in a box 3 um either side and one row above and below each of them
+  (847 s, 5.8 GB).
+- r22's ``7_named.odb`` unchanged, which the router had left at 0 violations: the same 32 boxes
+  held none. Two strips of 40 um by the full height, at x = 40 to 80 um and 160 to 200 um, held
+  75 and 179 violations: 170 EOL keep-out, 45 metal spacing, 18 EOL spacing, 17 corner spacing
+  and 4 minimum width, on M1 to M4. Every one of the 254 lies within 0.1 um of a multiple of
+  3.99 um in x or in y, which is seven of the router's global-route cells (``GCELLGRID ... STEP
+  570``); by chance about one in ten would. One is a metal-spacing violation between two shapes
+  of the same net, ``_039831_`` on M2 at x = 47.08 um, y = 31.93 to 31.95 um, whose M3 segment
+  crosses the line y = 31.92 um. The other strips were not checked: a check of the whole die at
+  once was stopped after 5 minutes at 39 GB, and each strip took about 15 GB and 2.5 minutes.
+
+So the ECO's placement added no violation that the checker sees, and the router's check of a
+routed database that it has read back reports violations along lines 3.99 um apart in logic that
+the ECO did not touch. The two strips give about 3 per um of die width; the trial's 749 are of
+that order but were not located, since the trial wrote no report. Whether the violations on those
+lines are in the layout or come from how the checker cuts the die is not settled: sign-off's DRC
+passed the same layout (r22), and the marker on ``_039831_`` lies between shapes of one net. The
+stage's rule that its route must end at 0 violations cannot be met while the router counts them.
+Not done: a check of the whole unchanged database to compare the ECO's violations against, and a
+route of the ECO that is judged by the violations it adds.

@@ -30,8 +30,9 @@ the GDS, and sign-off stopped on a net and an instance of one name in its netlis
 and hold are the flow's at global route. Run r21 is ``make signoff`` of the renaming final stage
 on a copy of r20's build folder, and gives sign-off's slack and hold. Run r22 is ``make signoff``
 with the ECO round in the chain on a copy of r21's build folder, and its ECO swapped two drivers
-for their SLVT twins without moving a cell or a wire. Run r23 is a clean ``make grt`` of the
-same flow, stopped at global route, and its slack and hold are the flow's there.
+for their SLVT twins without moving a cell or a wire. Run r23 is a clean ``make signoff`` of the
+same flow from an empty build folder, in two invocations in one folder, the first of which
+stopped at global route; it ended SIGNOFF PASS with a final DEF byte-identical to r22's.
 
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
 Run    Window W          Stage reached      WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area (um2)  Record
@@ -63,5 +64,5 @@ r19b   32                global route       -378.2      -388.8       +12.0   0  
 r20    32                GDS, clash         -378.2      -388.8       +12.0   0         0      19,412      r20_clean_signoff.rst
 r21    32                GDS                +2.4        0            +4.9    0         0      19,412      r20_clean_signoff.rst
 r22    32                GDS, ECO           +2.4        0            +4.9    0         0      19,412      r22_eco_signoff.rst
-r23    32                global route       -378.2      -388.8       +12.0   0                19,412      r22_eco_signoff.rst
+r23    32                GDS, ECO           +2.4        0            +4.9    0         0      19,412      r23_clean_signoff.rst
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================

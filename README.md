@@ -21,84 +21,81 @@ north edge, outputs and estimates on the south edge, and AXI, TAP and scan on th
 
 ## Results
 
-The table compares the targets with run r22 (runs/r22_eco_signoff.rst). Run r20 was `make
-signoff` on a clone of commit cff1749 with empty build and home folders; it reached the GDS, and
-sign-off stopped on its netlist, which named 573 nets like instances (runs/r20_clean_signoff.rst).
-Run r21 renamed those nets on a copy of r20's build and failed sign-off on the data slew of four
-port buffers. Run r22 is `make signoff` of commit 499d66c on a copy of r21's build: the names
-stage, sign-off's extraction of the routed database and the ECO round ran on r20's routed
-database, and the ECO swapped the two drivers of those buffers for their SLVT twins, with no cell
-moved and no wire changed. "r22 sign-off" is `signoff run signoff/balloch_mls.toml -j 12 --record`
-on that layout in all four modes at SS, TT and FF (runs/signoff.csv). Rows marked "listed" have a
-row in `signoff/pending`.
+The table compares the targets with run r23 (runs/r23_clean_signoff.rst): `make signoff` of
+commit 0db1242 on a fresh clone with empty build and home folders, run in two invocations in one
+folder (the first, of commit 71f92a1, stopped at global route; the commits between them change
+the README and runs/ only). It ran every stage from synthesis to the GDS, the ECO round included,
+and its final DEF and netlist are byte-identical to those of run r22 (runs/r22_eco_signoff.rst),
+on which the hand-off and release runs were made. "r23 sign-off" is `signoff run
+signoff/balloch_mls.toml -j 12 --record` on that layout in all four modes at SS, TT and FF, which
+ended SIGNOFF PASS with 28 checks passed and left runs/signoff.csv unchanged. Rows marked
+"listed" have a row in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +2.4 ps at SS (`in6_tvalid` to `u_band6.skid_ready`), +135.2 ps at TT, +209.0 ps at FF | r22 sign-off |
-| Hold, every mode, SS/TT/FF, extracted | >= 0 | met; worst +4.9 ps at FF, +12.4 ps at TT, +16.5 ps at SS | r22 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst data slew 311.3 ps at SS at the `est6_sfo[14]` buffer (limit 320 ps), capacitance 14.1 of 23.0 fF; neither Liberty nor the SDC limits fanout | r22 sign-off |
-| Clock slew at TT | <= 60 ps | met; worst 46.9 ps of 25,453 clock pins | r22 sign-off |
-| Clock skew at the port registers | <= 50 ps from the mean | met; clk 20.7 ps at SS, 21.8 ps at TT, 25.3 ps at FF | r22 sign-off |
-| Static IR drop per rail | <= 2.4% at the workload's power | met; 1.38% on the worse rail, 100 source points a rail under the bumps' pads | r22 sign-off |
-| Power in the peak window | | 87.7 mW, SRAM estimate included; test modes estimated in the integration notes | r22 sign-off |
-| Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 603,624 um of wire | r22 sign-off |
-| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r22 sign-off |
-| Global route overflow | 0 | 0 (19.08% of resources used) | r20 |
-| Detailed route | 0 violations | 0 after 8 passes; 3 h 6 min at 12 threads, 43.1 GB peak, no swap space | r20 |
-| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r22 sign-off bench |
-| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r22 sign-off bench |
-| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r22 sign-off bench |
-| Update latency, tracker idle | <= 16 cycles | 11 cycles | r22 sign-off bench |
-| RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% and 98.3% | r22 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 18 of 20 control caught by the top bench alone (3 survivors named in the sign-off log) | r22 sign-off |
-| Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 59.8% final (fill left out) | r22 sign-off |
-| Size | about 48,000 cells | 117,835 cells after synthesis (W = 32), 139,247 placed (listed) | r22 sign-off |
-| Four-state simulation after reset | no unknown control output | pass on the RTL and on the synthesized netlist of r20, which r22 shares; the damaged case fails | r22, `make four-state four-state-case` |
+| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +2.4 ps at SS (`in6_tvalid` to `u_band6.skid_ready`), +135.2 ps at TT, +209.0 ps at FF | r23 sign-off |
+| Hold, every mode, SS/TT/FF, extracted | >= 0 | met; worst +4.9 ps at FF, +12.4 ps at TT, +16.5 ps at SS | r23 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst data slew 311.3 ps at SS at the `est6_sfo[14]` buffer (limit 320 ps), capacitance 14.1 of 23.0 fF; neither Liberty nor the SDC limits fanout | r23 sign-off |
+| Clock slew at TT | <= 60 ps | met; worst 46.9 ps of 25,453 clock pins | r23 sign-off |
+| Clock skew at the port registers | <= 50 ps from the mean | met; clk 20.7 ps at SS, 21.8 ps at TT, 25.3 ps at FF | r23 sign-off |
+| Static IR drop per rail | <= 2.4% at the workload's power | met; 1.38% on the worse rail, 100 source points a rail under the bumps' pads | r23 sign-off |
+| Power in the peak window | | 87.7 mW, SRAM estimate included; test modes estimated in the integration notes | r23 sign-off |
+| Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 603,624 um of wire | r23 sign-off |
+| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r23 sign-off |
+| Global route overflow | 0 | 0 (19.08% of resources used) | r23 |
+| Detailed route | 0 violations | 0 after 8 passes; 2 h 15 min at 12 threads, 43.1 GB peak, no swap space | r23 |
+| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r23 sign-off bench |
+| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r23 sign-off bench |
+| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r23 sign-off bench |
+| Update latency, tracker idle | <= 16 cycles | 11 cycles | r23 sign-off bench |
+| RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% and 98.3% | r23 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 19 of 20 control caught by the top bench alone (2 survivors named in the sign-off log) | r23 sign-off |
+| Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 59.8% final (fill left out) | r23 sign-off |
+| Size | about 48,000 cells | 117,835 cells after synthesis (W = 32), 139,247 placed (listed) | r23 sign-off |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and on the synthesized netlist; the damaged case fails | r23, `make four-state four-state-case` |
 | Ring replay protocol, Murphi | no error, no deadlock | both models complete without error at 4 words and 2 FIFO entries | `make model` on f9aeb4d |
-| Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.05%, every link as defined; 230 port registers, worst 2.67 um | r22, `make check-final` |
-| Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r22, `make scan-shift scan-shift-case` |
+| Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.05%, every link as defined; 230 port registers, worst 2.67 um | r23, `make check-final` |
+| Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r23, `make scan-shift scan-shift-case` |
 | Hand-off views read back in a chip wrapper | within the stated allowance | pass in every mode and corner; at most 0.95 of the allowance (40.2 of 42.2 ps, hold of `scan_in[22]` at SS) | r22, `make handoff` |
 
 ## Status
 
-The block is signed off. Run r22's sign-off ended SIGNOFF PASS with 28 checks passed, and the
-release run, `signoff run signoff/balloch_mls.toml --release` on the same build, ended SIGNOFF
-PASS with 29 checks passed, the record among them. Release 1.0 is the tag `v1.0`, on the commit
-that adds its record (runs/release_1.0.rst). Its RTL, constraints, flow and sign-off
-configuration equal those of commit 499d66c, which r22 built and signed off.
+The block is signed off. Run r23, a clean `make signoff` from empty build and home folders,
+ended SIGNOFF PASS with 28 checks passed, and the suite's own checks ended 8 passed, 0 failed.
+Its final DEF and netlist are byte-identical to those of run r22, on whose build the release run,
+`signoff run signoff/balloch_mls.toml --release`, ended SIGNOFF PASS with 29 checks passed, the
+record among them. Release 1.0 is the tag `v1.0`, on the commit that adds its record
+(runs/release_1.0.rst). Its RTL, constraints, flow and sign-off configuration equal those of
+commit 499d66c, which r22 built and signed off. From 499d66c to r23's commit, the ECO round reads
+the project's own extraction (commit 7ad5ab2, whose SPEF equals sign-off's except for its date
+line), the own checks run beside sign-off, two faults of the hand-off's Makefile rule and report
+collection are fixed (commit 790030f), the bench's `mbist` run gained a check (below), and
+documents changed. After r23, commit 49cc4e5 writes the clock report's rows in a fixed order.
 
-Closed since r21 is the data slew of the four port buffers that one merged drift register drives
-at both bands' stretches of the south edge: the ECO round swapped their two drivers for SLVT twins
-of the same footprint (342.5 to 311.3 ps at SS). The names stage now renames the nets that share an
-instance's name before sign-off's extraction of the routed database is read.
-
-After the release, commit 9b9b460 added a check to the bench's `mbist` run: a capture of the
+Since the release, commit 9b9b460 added a check to the bench's `mbist` run: a capture of the
 signatures in the tck cycle of a core reset must read the seed in every macro. It catches the
-surviving mutant of the MBIST seed load, so `signoff run --only design,bench,coverage,mutants` on
-it catches 29 of 30 mutants and 19 of 20 in control logic, and the gate simulation of sign-off
-(`signoff run --only gatesim` on r22's final netlist) passes with it. The two other survivors are
-argued unobservable at the ports in the specification, section 20.4. A side-by-side simulation of
-each unit with and without its mutant, outside the repository, found no difference where the
-output is read; no proof settles them.
+surviving mutant of the MBIST seed load, so r23's sign-off catches 29 of 30 mutants and 19 of 20
+in control logic, and its gate simulation passes with it. The two other survivors are argued
+unobservable at the ports in the specification, section 20.4. A side-by-side simulation of each
+unit with and without its mutant, outside the repository, found no difference where the output is
+read; no proof settles them.
 
 Still open or thin:
 
-- r22 is not a run from a clean checkout: its stages up to detailed routing are those of the clean
-  run r20 of commit cff1749, whose flow files up to the router equal 499d66c's. Since the release,
-  commit 7ad5ab2 extracts the routed database for the ECO round with the project's own script (89 s
-  instead of a 24-minute sign-off run) and runs the own checks beside sign-off. `make final` of
-  that commit on a copy of r22's build wrote an ECO database byte-identical to r22's, so the final
-  stage did not run again. Run r23, `make grt` of commit 71f92a1 from an empty build and home
-  folder, wrote a global-route database byte-identical to r20's (synthesis 299 s, placement
-  919 s, clock tree 664 s, global route 480 s). Its detailed route, ECO, sign-off and own checks
-  have not run; by r20's and r22's step times they would take about 4 h 30 min.
+- The ECO's steps for a miss that a swap cannot fix (buffers, local placement and an incremental
+  detailed route) have never run to the end of a detailed route. A trial on r22's database with
+  32 hold buffers stood at 749 violations from the router's first progress line and at 700 after
+  two passes, and was stopped. Two checks with the router's own checker since then found no
+  violation around the 32 placed buffers before routing, and 254 violations in two 40 um strips of
+  r22's unchanged routed database, every one on lines 3.99 um apart, although its route had ended
+  at 0 and sign-off's DRC passed it (runs/r22_eco_signoff.rst, "The router's own check"). The
+  stage's rule that its route must end at 0 violations cannot be met while the router counts
+  those; a comparison with the unchanged database has not been written.
 - Setup at SS is met by 2.4 ps, hold at FF by 4.9 ps, and the worst data slew has 8.7 ps of room.
 - The block has 117,835 cells after synthesis against about 48,000 planned (listed), and the
   router peaked at 43.1 GB of the machine's 47.2 GB.
-- The ECO's steps for a miss that a swap cannot fix (buffers, local placement and an incremental
-  detailed route) have never run to the end of a detailed route. A trial on r22's database with
-  32 hold buffers ended its second router pass at 700 violations, 698 of them metal spacing on
-  M1 and M2, and was stopped (runs/r22_eco_signoff.rst).
+- The hand-off views and the release run were made on r22's build, not on r23's; the two layouts
+  are the same DEF.
 
 RTL freeze was declared at commit 3a36348. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit; commit 441b355 names the failing
