@@ -215,12 +215,39 @@ sign-off, both with their out-of-memory score raised.
   crosses the line y = 31.92 um. The other strips were not checked: a check of the whole die at
   once was stopped after 5 minutes at 39 GB, and each strip took about 15 GB and 2.5 minutes.
 
-So the ECO's placement added no violation that the checker sees, and the router's check of a
-routed database that it has read back reports violations along lines 3.99 um apart in logic that
-the ECO did not touch. The two strips give about 3 per um of die width; the trial's 749 are of
-that order but were not located, since the trial wrote no report. Whether the violations on those
-lines are in the layout or come from how the checker cuts the die is not settled: sign-off's DRC
-passed the same layout (r22), and the marker on ``_039831_`` lies between shapes of one net. The
-stage's rule that its route must end at 0 violations cannot be met while the router counts them.
-Not done: a check of the whole unchanged database to compare the ECO's violations against, and a
-route of the ECO that is judged by the violations it adds.
+So the ECO's placement added no violation that the checker sees, and the checker reports
+violations along lines 3.99 um apart in a routed database that it has read back, in logic that the
+ECO did not touch. Whether those are in the layout or come from how the checker cuts the die is
+not settled: sign-off's DRC passed the same layout (r22), and the marker on ``_039831_`` lies
+between shapes of one net. A third route of the ECO then ran to find where its violations lie (below).
+
+ECO route, third attempt
+------------------------
+
+From 18:06 to 19:28 on 2026-12-26, with nothing else running, the database that the cut-off
+``flow/eco.tcl`` above had written (32 buffers placed, the wires of their 32 nets destroyed, the
+global route updated) was read in a new session and routed by ``detailed_route`` with the
+violations written after each pass (``-drc_report_iter_step 1``, two passes, 12 threads,
+jemalloc). Read from the file, the router first computed pin access for every instance, and its
+count stood at 0 until its first batch of workers ended. The passes ended at 749 and 700
+violations, the same counts as the trial, in 32 and 41 minutes, with a peak of 41,980 MB; the
+router then stopped on the same pin without an access point (DRT-1231,
+``u_band5.g_chain_detect[1].u_ddc.g_stage[1].u_halfband.odd_q[22]$_DFF_P_/SE``) and the run was
+stopped in its retry. The 700 after the second pass, sorted by a scratch script:
+
+- 698 are metal spacing on M1 (331) and M2 (367), and 2 are cut spacing on V5 on the ECO's net
+  ``eco_hold_net_17034``.
+- 683 name a clock net among their sources, most often the root net of a gated clock's tree
+  (``clknet_0_...``, up to 12 on one net) next to VDD, VSS or a signal net at a clock cell's
+  pins; the other 15 name the tck delay chain, ``tck``, ``tck_regs`` and four ``net28xx`` nets.
+- 13 lie within 5 um of a new buffer, and 80 on the 3.99 um lines above.
+- 93 lie in the two strips checked above, and none of them is among the 254 violations that the
+  checker finds there in the unchanged database.
+
+So the trial's and this run's violations are not those the checker finds in the unchanged
+database, and not at the new buffers: they lie at the pins of the clock trees' nets, which the
+router reroutes here although the ECO did not touch them. The database holds 336 nets with the
+tree builder's non-default rules (``CTS_NDR_0`` to ``CTS_NDR_157``), and sign-off holds such nets
+to the LEF's spacing, not to their rule's; whether those rules are the cause is not settled.
+This is the third attempt at the ECO's route (after run r14 and the trial above), and it is still
+open, at 700 violations after two passes.

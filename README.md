@@ -83,14 +83,13 @@ read; no proof settles them.
 Still open or thin:
 
 - The ECO's steps for a miss that a swap cannot fix (buffers, local placement and an incremental
-  detailed route) have never run to the end of a detailed route. A trial on r22's database with
-  32 hold buffers stood at 749 violations from the router's first progress line and at 700 after
-  two passes, and was stopped. Two checks with the router's own checker since then found no
-  violation around the 32 placed buffers before routing, and 254 violations in two 40 um strips of
-  r22's unchanged routed database, every one on lines 3.99 um apart, although its route had ended
-  at 0 and sign-off's DRC passed it (runs/r22_eco_signoff.rst, "The router's own check"). The
-  stage's rule that its route must end at 0 violations cannot be met while the router counts
-  those; a comparison with the unchanged database has not been written.
+  detailed route) have never run to the end of a detailed route, in three attempts (run r14, a
+  trial and a third route, runs/r22_eco_signoff.rst). With 32 hold buffers on r22's database the
+  router ended two passes at 749 and 700 violations and then stopped on a pin without an access
+  point. 698 of the 700 are metal spacing on M1 and M2, 683 of them at the pins of clock-tree
+  nets, mostly the roots of the gated trees, which the ECO did not touch; 13 lie within 5 um of a
+  new buffer, and the router's own checker found none around the placed buffers before routing.
+  The cause is not settled; the clock trees' non-default rules are the lead.
 - Setup at SS is met by 2.4 ps, hold at FF by 4.9 ps, and the worst data slew has 8.7 ps of room.
 - The block has 117,835 cells after synthesis against about 48,000 planned (listed), and the
   router peaked at 43.1 GB of the machine's 47.2 GB.
