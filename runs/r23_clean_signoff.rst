@@ -50,7 +50,8 @@ Sign-off
 ========
 
 ``signoff run signoff/balloch_mls.toml -j 12 --record`` ran from 16:48 to 18:02 beside the
-project's own checks, and ended::
+project's own checks and, from 16:53 to 17:07, beside the router's checker on two strips of r22's
+database (up to 16 GB, out-of-memory score raised), and ended::
 
     SIGNOFF PASS balloch_mls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     N/A   record       19 figures were written to runs/signoff.csv, not compared
