@@ -646,10 +646,33 @@ proc fill_gaps {block areas} {
   return $added
 }
 
+# The clock trees' non-default rules (CTS_NDR_*) keep the kit's widths and
+# twice its spacing. The router writes the segments of such a net next to its
+# pins at the default rule (a taper), but when it reads a routed database it
+# drops the rule of every segment, and holds those tapers to the doubled
+# spacing: in the third trial of this route, 683 of the 700 violations left
+# after two passes were such segments, 27 nm from a rail or a neighbour where
+# the rule asks 36 nm and the kit 18 nm (runs/r22_eco_signoff.rst). An
+# incremental route does not rip up a net that kept its wire, so they stayed.
+# The nets that keep their wires are routed without their rule and take it
+# back before the database is written. Their wires stay as they are, since
+# the rule's widths are the kit's; only the room that a new wire keeps to
+# them falls to the kit's spacing, and sign-off's extraction measures it.
+set ruled [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set ruled [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+note "[dict size $ruled] routed nets of the clock trees route without their non-default rule"
+
 # An ECO route on a routed block can stop on a pin without an access point
-# (DRT-1231) on a net that kept its wire. That net's wire goes too, and the
-# router runs again. The Tcl error holds only the message's number, so the
-# pin is read from a copy of the router's output.
+# (DRT-1231) on a net that kept its wire. That net's wire goes too, it takes
+# its rule back, as the router will draw it afresh, and the router runs
+# again. The Tcl error holds only the message's number, so the pin is read
+# from a copy of the router's output.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -668,6 +691,13 @@ for {set attempt 1} {1} {incr attempt} {
   set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
   note "detailed route stopped at $inst_name/$pin_name: wire of [$net getName] destroyed"
   destroy_wire $net
+  if {[dict exists $ruled [$net getName]]} {
+    $net setNonDefaultRule [dict get $ruled [$net getName]]
+    dict unset ruled [$net getName]
+  }
+}
+dict for {name rule} $ruled {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 elapsed detailed_route
 
