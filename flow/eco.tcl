@@ -45,10 +45,7 @@ set leaf_size    24
 set leaf_near    20
 
 set report [open $reports/8_eco.rpt w]
-proc note {text} {
-  puts $::report $text
-  puts "eco: $text"
-}
+source flow/eco_common.tcl
 
 proc um {value} {
   format %.2f [expr {double($value) / $::dbu}]
@@ -516,15 +513,6 @@ elapsed detailed_placement
 # Global route
 # ------------------------------------------------------------------------------
 
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
-
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -544,174 +532,21 @@ global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.
 elapsed global_route
 
 # ------------------------------------------------------------------------------
-# Fill and detailed route
+# Hand-over to the route
 # ------------------------------------------------------------------------------
 
-# The gaps that the removed fill left are filled once the router is done,
-# with fillers only, widest first and of the threshold voltage of the cell
-# to their left. Decaps would bring M1 shapes next to routed pins, and new
-# cells made before the router ran stopped it with DRT-0106 on this database,
-# once through place_row_fill and once through this proc.
-proc fill_gaps {block areas} {
-  set db [ord::get_db]
-  set rows [$block getRows]
-  set row_height [[[lindex $rows 0] getSite] getHeight]
-  set site_width [[[lindex $rows 0] getSite] getWidth]
-  set bottom [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
-  set row_at [dict create]
-  foreach row $rows {
-    dict set row_at [expr {([[$row getBBox] yMin] - $bottom) / $row_height}] $row
-  }
-
-  # Each touched row with the x ranges to fill in it
-  set ranges [dict create]
-  foreach area $areas {
-    lassign $area x0 y0 x1 y1
-    foreach row $rows {
-      set box [$row getBBox]
-      if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
-        dict lappend ranges [expr {([$box yMin] - $bottom) / $row_height}] \
-          [list [expr {max($x0 - 20 * $site_width, [$box xMin])}] [expr {min($x1 + 20 * $site_width, [$box xMax])}]]
-      }
-    }
-  }
-
-  # Cells of the touched rows
-  set occupants [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set first [expr {([$box yMin] - $bottom) / $row_height}]
-    set last  [expr {([$box yMax] - $bottom - 1) / $row_height}]
-    for {set index $first} {$index <= $last} {incr index} {
-      if {[dict exists $ranges $index]} {
-        dict lappend occupants $index [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
-      }
-    }
-  }
-
-  set added 0
-  dict for {index spans} $ranges {
-    set merged {}
-    foreach span [lsort -integer -index 0 $spans] {
-      lassign $span from to
-      if {[llength $merged] && $from <= [lindex $merged end 1]} {
-        lset merged end 1 [expr {max($to, [lindex $merged end 1])}]
-      } else {
-        lappend merged $span
-      }
-    }
-    set spans $merged
-    set row [dict get $row_at $index]
-    set orient [$row getOrient]
-    set y [[$row getBBox] yMin]
-    set cells [lsort -integer -index 0 [expr {[dict exists $occupants $index] ? [dict get $occupants $index] : {}}]]
-    foreach span $spans {
-      lassign $span from to
-      set cursor $from
-      set vt L
-      foreach cell [concat $cells [list [list $to $to {}]]] {
-        lassign $cell left right master
-        if {$right <= $cursor && $left < $cursor} {
-          set vt [expr {[string match *_SL $master] ? "SL" : "L"}]
-          continue
-        }
-        set gap_end [expr {min($left, $to)}]
-        while {$gap_end - $cursor >= $site_width} {
-          foreach name {FILLER FILLERxp5} {
-            set fill [$db findMaster ${name}_ASAP7_75t_$vt]
-            if {[$fill getWidth] <= $gap_end - $cursor} {
-              break
-            }
-          }
-          set inst [odb::dbInst_create $block $fill eco_fill_[incr ::fill_count]]
-          $inst setOrient $orient
-          $inst setLocation $cursor $y
-          $inst setPlacementStatus PLACED
-          set cursor [expr {$cursor + [$fill getWidth]}]
-          incr added
-        }
-        if {$left >= $to} {
-          break
-        }
-        set cursor [expr {max($cursor, $right)}]
-        if {$master ne ""} {
-          set vt [expr {[string match *_SL $master] ? "SL" : "L"}]
-        }
-      }
-    }
-  }
-  return $added
+# The detailed route and the fill run in sessions of their own
+# (flow/eco_route.tcl, flow/eco_fill.tcl). In run r24, whose one session did
+# all of the round, the router ended at 0 violations with a peak of
+# 44,804 MB, against 41,932 MB for the same route in a session that had read
+# only the database, and the fill that followed it never ended: the creation
+# of its 2,348th filler looped for over 30 minutes in the database's table
+# of instance names. A new session that reads the routed database creates
+# 8,000 cells in under 0.1 s.
+set file [open $out/8_eco_cleared.txt w]
+foreach area $cleared {
+  puts $file $area
 }
-
-# The clock trees' non-default rules (CTS_NDR_*) keep the kit's widths and
-# twice its spacing. The router writes the segments of such a net next to its
-# pins at the default rule (a taper), but when it reads a routed database it
-# drops the rule of every segment, and holds those tapers to the doubled
-# spacing: in the third trial of this route, 683 of the 700 violations left
-# after two passes were such segments, 27 nm from a rail or a neighbour where
-# the rule asks 36 nm and the kit 18 nm (runs/r22_eco_signoff.rst). An
-# incremental route does not rip up a net that kept its wire, so they stayed.
-# The nets that keep their wires are routed without their rule and take it
-# back before the database is written. Their wires stay as they are, since
-# the rule's widths are the kit's; only the room that a new wire keeps to
-# them falls to the kit's spacing, and sign-off's extraction measures it.
-set ruled [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-    dict set ruled [$net getName] $rule
-    $net setNonDefaultRule NULL
-  }
-}
-note "[dict size $ruled] routed nets of the clock trees route without their non-default rule"
-
-# An ECO route on a routed block can stop on a pin without an access point
-# (DRT-1231) on a net that kept its wire. That net's wire goes too, it takes
-# its rule back, as the router will draw it afresh, and the router runs
-# again. The Tcl error holds only the message's number, so the pin is read
-# from a copy of the router's output.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/8_eco_drc.rpt \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 4 || $message ne "DRT-1231" ||
-      ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
-    error $message
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  note "detailed route stopped at $inst_name/$pin_name: wire of [$net getName] destroyed"
-  destroy_wire $net
-  if {[dict exists $ruled [$net getName]]} {
-    $net setNonDefaultRule [dict get $ruled [$net getName]]
-    dict unset ruled [$net getName]
-  }
-}
-dict for {name rule} $ruled {
-  [$block findNet $name] setNonDefaultRule $rule
-}
-elapsed detailed_route
-
-set fill_count 0
-set added [fill_gaps $block $cleared]
-global_connect
-check_placement -verbose
-note "$added fillers added"
-
-write_db $out/8_eco.odb
+close $file
+write_db $out/8_eco_placed.odb
 close $report
-
-set violations [detailed_route_num_drvs]
-puts "eco detailed route violations: $violations"
-if {$violations > 0} {
-  error "$violations routing violations remain after the ECO"
-}
