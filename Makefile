@@ -227,8 +227,8 @@ $(ECO_PARASITICS): $(OUT)/stamp.route_parasitics
 $(OUT)/stamp.eco: $(OUT)/7_named.odb $(ECO_PARASITICS) FORCE
 	$(call stamp,flow/common.tcl flow/clock_groups.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_fill.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_named.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
 
-ECO_OPENROAD := LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=background_thread:true THREADS=$(ROUTE_THREADS) \
-                openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ECO_ENV      := LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=background_thread:true THREADS=$(ROUTE_THREADS)
+ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # flow/eco.tcl writes 8_eco.odb itself when no miss needs a new cell, and
 # otherwise 8_eco_placed.odb, which the route and the fill take on in
@@ -236,9 +236,9 @@ ECO_OPENROAD := LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=background_thread:true TH
 $(OUT)/8_eco.odb: $(OUT)/stamp.eco
 	@test -r $(ROUTE_MALLOC) || { echo "missing $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
 	rm -f $@ $(OUT)/8_eco_placed.odb $(OUT)/8_eco_routed.odb $(OUT)/8_eco_cleared.txt
-	$(TIMED) $(ECO_OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl
+	$(ECO_ENV) $(TIMED) $(ECO_OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl
 	if [ -f $(OUT)/8_eco_placed.odb ]; then \
-	  /usr/bin/time -f "eco route: %e s" $(ECO_OPENROAD) -log $(LOGS)/8_eco_route.log flow/eco_route.tcl && \
+	  $(ECO_ENV) /usr/bin/time -f "eco route: %e s" $(ECO_OPENROAD) -log $(LOGS)/8_eco_route.log flow/eco_route.tcl && \
 	  /usr/bin/time -f "eco fill: %e s" $(OPENROAD) -log $(LOGS)/8_eco_fill.log flow/eco_fill.tcl; \
 	fi
 	@test -f $@ || { echo "the ECO round wrote no $@"; exit 1; }

@@ -251,3 +251,43 @@ tree builder's non-default rules (``CTS_NDR_0`` to ``CTS_NDR_157``), and sign-of
 to the LEF's spacing, not to their rule's; whether those rules are the cause is not settled.
 This is the third attempt at the ECO's route (after run r14 and the trial above), and it is still
 open, at 700 violations after two passes.
+
+ECO route, the cause
+--------------------
+
+The cause was found on 2026-12-26 by reading the router's source and the database, then tried
+with one route.
+
+- The tree builder's rules ``CTS_NDR_0`` to ``CTS_NDR_157`` give the kit's widths (18, 18, 18,
+  24, 24 and 32 nm on M1 to M6) and twice its spacing (36, 36, 36, 48, 48 and 64 nm).
+- In r23's ``7_named.odb`` the 336 routed nets that carry such a rule have 11,845 wire paths.
+  7,432 name the rule, and 4,413 do not. Of those 4,413, 1,410 start on M1 and 2,698 on M2, the
+  layers of the cells' pins: these are the router's tapers, the segments at a pin that it draws
+  at the default rule.
+- The router's database reader, as the tool library's copy of the OpenROAD source has it
+  (``io::Parser::updateNetRouting``), passes over a path's rule, gives every segment the layer's
+  width and marks none as a taper. Read back, every segment of such a net is held to the rule's
+  spacing, the tapers included. The violations of the third attempt are such tapers: the gap of
+  the first in its report, between ``VDD`` and a gated clock's root net on M2, is 27 nm, more
+  than the kit's 18 nm and less than the rule's 36 nm.
+- When a database holds routed nets, the router's first pass runs in its incremental mode and
+  leaves every net that has a wire as it is (``FlexDR::main`` and ``FlexDRWorker::canRipup`` in
+  the same source). The later passes reroute the nets next to a violation; in the third attempt
+  the second pass removed 49 of the 749.
+
+So the third attempt's reading above, that the router rerouted the clock nets, was wrong: it
+read their wires back with a stricter spacing than they had been drawn to, found the violations
+before it had changed them, and removed few of them in its second pass. Why the second pass
+removed so few was not looked into.
+
+From 21:13 to 21:52 on 2026-12-26, with nothing else running, the third attempt's database was
+routed again in a scratch session that first took the rule off the 336 nets that kept their
+wires (no other net had one) and put it back before writing the database (12 threads,
+jemalloc, every pass). The passes ended at 51, 2, 2 and 0 violations. The first two took 17.7
+and 18.6 minutes and the whole route 36.7 minutes, with a peak of 41,932 MB. The 51 after the
+first pass had the same layers and kinds as the non-M1/M2 part of the third attempt's 749 (13
+shorts on M6, 6 on M2, 5 on M3, cut spacing on V3, V5 and V6, and a few EOL, recheck and
+spacing violations). The router did not stop on a pin without an access point this time.
+``flow/eco.tcl`` does the same from commit 9cf41b0 on, and gives a net its rule back before it
+destroys that net's wire after a DRT-1231 stop, so that the router draws it afresh with the
+rule. The stage's run is r24 (runs/r24_eco_signoff.rst).
