@@ -235,7 +235,7 @@ ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 # sessions of their own.
 $(OUT)/8_eco.odb: $(OUT)/stamp.eco
 	@test -r $(ROUTE_MALLOC) || { echo "missing $(ROUTE_MALLOC) (Debian package libjemalloc2)"; exit 1; }
-	rm -f $@ $(OUT)/8_eco_placed.odb $(OUT)/8_eco_routed.odb $(OUT)/8_eco_cleared.txt
+	rm -f $@ $(OUT)/8_eco_placed.odb $(OUT)/8_eco_routed.odb $(OUT)/8_eco_routed.def $(OUT)/8_eco_cleared.txt
 	$(ECO_ENV) $(TIMED) $(ECO_OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl
 	if [ -f $(OUT)/8_eco_placed.odb ]; then \
 	  $(ECO_ENV) /usr/bin/time -f "eco route: %e s" $(ECO_OPENROAD) -log $(LOGS)/8_eco_route.log flow/eco_route.tcl && \

@@ -539,10 +539,8 @@ elapsed global_route
 # (flow/eco_route.tcl, flow/eco_fill.tcl). In run r24, whose one session did
 # all of the round, the router ended at 0 violations with a peak of
 # 44,804 MB, against 41,932 MB for the same route in a session that had read
-# only the database, and the fill that followed it never ended: the creation
-# of its 2,348th filler looped for over 30 minutes in the database's table
-# of instance names. A new session that reads the routed database creates
-# 8,000 cells in under 0.1 s.
+# only the database; the fill that followed it looped in the database's
+# table of instance names, which flow/eco_fill.tcl explains.
 set file [open $out/8_eco_cleared.txt w]
 foreach area $cleared {
   puts $file $area

@@ -6,7 +6,16 @@
 
 source flow/common.tcl
 
-read_db $out/8_eco_routed.odb
+# The routed layout is read from DEF into a new database. On the database
+# that the ECO's edits leave (runs/r24_eco_route.rst), OpenROAD's table of
+# instance names breaks as cells are added: on the routed database of the
+# first run of this round, 2,000 new cells left 19 existing instances that
+# the block no longer finds by name, and the 2,348th placed filler looped in
+# the table for over 30 minutes, in one session as in a new one. Read from
+# the same layout's DEF, 5,000 placed fillers lost none. Which of the
+# round's edits leaves the table so was not found: the same 1,019 fill cells
+# destroyed on the unchanged routed database, written and read back, did not.
+read_def $out/8_eco_routed.def
 
 set block [ord::get_db_block]
 set report [open $reports/8_eco.rpt a]
@@ -114,7 +123,7 @@ proc fill_gaps {block areas} {
 set cleared {}
 set file [open $out/8_eco_cleared.txt]
 while {[gets $file line] >= 0} {
-  if {[llength $line] != 4 || ![string is integer -strict [join $line ""]]} {
+  if {[llength $line] != 4 || [lsearch -not -regexp $line {^-?[0-9]+$}] >= 0} {
     error "8_eco_cleared.txt: unparsed line '$line'"
   }
   lappend cleared $line
@@ -126,7 +135,22 @@ if {![llength $cleared]} {
 
 set fill_count 0
 set added [fill_gaps $block $cleared]
+# DEF carries the power connections but not the rules that made them
+# (flow/pdn.tcl), which the final stage's global_connect reads too.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected power pins left without a net after the fill"
+}
 check_placement -verbose
 note "$added fillers added in [llength $cleared] cleared areas"
 elapsed fill

@@ -72,6 +72,8 @@ dict for {name rule} $ruled {
 elapsed detailed_route
 
 write_db $out/8_eco_routed.odb
+# The fill reads the routed layout from DEF (flow/eco_fill.tcl).
+write_def $out/8_eco_routed.def
 
 set violations [detailed_route_num_drvs]
 note "detailed route: $violations violations"
