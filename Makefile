@@ -213,9 +213,8 @@ $(OUT)/7_named.odb: $(OUT)/stamp.names
 # routed database with an extraction made as sign-off makes its own, and
 # fixes a slew miss first by swapping the driver for its faster twin of the
 # same footprint, which leaves every wire as it is.
-# Only a miss that needs a new cell brings its placement and routing steps,
-# which have not yet run to the end of a detailed route on any database
-# (runs/r12_clean_jemalloc.rst).
+# Only a miss that needs a new cell brings its placement, routing and fill
+# steps (runs/r24_eco_route.rst).
 export ECO_PARASITICS := $(OUT)/7_named.spef
 
 $(OUT)/stamp.route_parasitics: $(OUT)/7_named.odb FORCE

@@ -32,7 +32,10 @@ on a copy of r20's build folder, and gives sign-off's slack and hold. Run r22 is
 with the ECO round in the chain on a copy of r21's build folder, and its ECO swapped two drivers
 for their SLVT twins without moving a cell or a wire. Run r23 is a clean ``make signoff`` of the
 same flow from an empty build folder, in two invocations in one folder, the first of which
-stopped at global route; it ended SIGNOFF PASS with a final DEF byte-identical to r22's.
+stopped at global route; it ended SIGNOFF PASS with a final DEF byte-identical to r22's. Runs
+r24 and r25 are ``make signoff`` with the ECO's hold margin raised to 8 ps on a copy of r23's
+build folder, so that the ECO places, routes and fills 32 hold buffers; r24 stopped in its fill
+and r25 reached the GDS.
 
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
 Run    Window W          Stage reached      WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area (um2)  Record
@@ -65,4 +68,6 @@ r20    32                GDS, clash         -378.2      -388.8       +12.0   0  
 r21    32                GDS                +2.4        0            +4.9    0         0      19,412      r20_clean_signoff.rst
 r22    32                GDS, ECO           +2.4        0            +4.9    0         0      19,412      r22_eco_signoff.rst
 r23    32                GDS, ECO           +2.4        0            +4.9    0         0      19,412      r23_clean_signoff.rst
+r24    32                ECO fill, stopped                                                                r24_eco_route.rst
+r25    32                GDS, ECO route     +1.0        0            +5.6    0         0      19,412      r24_eco_route.rst
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================

@@ -70,7 +70,10 @@ commit 499d66c, which r22 built and signed off. From 499d66c to r23's commit, th
 the project's own extraction (commit 7ad5ab2, whose SPEF equals sign-off's except for its date
 line), the own checks run beside sign-off, two faults of the hand-off's Makefile rule and report
 collection are fixed (commit 790030f), the bench's `mbist` run gained a check (below), and
-documents changed. After r23, commit 49cc4e5 writes the clock report's rows in a fixed order.
+documents changed. After r23, commit 49cc4e5 writes the clock report's rows in a fixed order, and
+commits 9cf41b0 to f265be8 change the ECO round's steps for misses that need new cells, which r23's
+layout does not have at the flow's hold margin; the round's path without new cells is unchanged,
+and `make signoff` of the later commits from an empty build folder was not run.
 
 Since the release, commit 9b9b460 added a check to the bench's `mbist` run: a capture of the
 signatures in the tck cycle of a core reset must read the seed in every macro. It catches the
@@ -82,14 +85,18 @@ read; no proof settles them.
 
 Still open or thin:
 
-- The ECO's steps for a miss that a swap cannot fix (buffers, local placement and an incremental
-  detailed route) have never run to the end of a detailed route, in three attempts (run r14, a
-  trial and a third route, runs/r22_eco_signoff.rst). With 32 hold buffers on r22's database the
-  router ended two passes at 749 and 700 violations and then stopped on a pin without an access
-  point. 698 of the 700 are metal spacing on M1 and M2, 683 of them at the pins of clock-tree
-  nets, mostly the roots of the gated trees, which the ECO did not touch; 13 lie within 5 um of a
-  new buffer, and the router's own checker found none around the placed buffers before routing.
-  The cause is not settled; the clock trees' non-default rules are the lead.
+- The ECO's steps for a miss that a swap cannot fix (buffers, local placement, an incremental
+  detailed route and fill) reached a routed database in runs r24 and r25 (runs/r24_eco_route.rst),
+  with 32 hold buffers on r23's layout at a hold margin of 8 ps: 0 violations after four passes in
+  39 minutes, peak 42.7 GB. Two faults stood in the way, both of OpenROAD 26Q2 and both worked
+  round in the flow, not fixed: the router reads a routed clock net back without its segments'
+  rules and held its tapers at the pins to the tree's doubled spacing (683 of 700 violations in
+  the third attempt), so the nets that keep their wires route without their rule; and after the
+  ECO's edits the database's table of instance names breaks as cells are added (the fill looped in
+  r24), so the fill reads the routed layout from DEF into a new database. Which edit breaks the
+  table was not found. r25's layout ended SIGNOFF PASS with 28 checks, at +1.0 ps setup at SS and
+  +5.6 ps hold at FF; it is not the release's, since the flow's hold margin of 3 ps needs no new
+  cell on r23's layout.
 - Setup at SS is met by 2.4 ps, hold at FF by 4.9 ps, and the worst data slew has 8.7 ps of room.
 - The block has 117,835 cells after synthesis against about 48,000 planned (listed), and the
   router peaked at 43.1 GB of the machine's 47.2 GB.
@@ -131,7 +138,11 @@ are counted as failed without running. Single stages are
 and `final`, each redone only when the content of its inputs or settings changed. The ECO round
 times the routed database with an extraction made with sign-off's rules and via resistances
 (flow/route_spef.tcl, 89 s on r22's database, whose SPEF it reproduces but for the date line), and
-fixes a slew miss first by swapping the driver for its SLVT twin of the same footprint.
+fixes a slew miss first by swapping the driver for its SLVT twin of the same footprint. A miss that
+needs new cells is fixed with buffers in three sessions: edits and local placement (flow/eco.tcl),
+the detailed route of the changed nets (flow/eco_route.tcl) and the fill of the cleared rows
+(flow/eco_fill.tcl). With the flow's hold margin of 3 ps r23's layout has no such miss; run r25
+gives the round's times at 8 ps.
 
     make model
 
