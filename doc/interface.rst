@@ -266,9 +266,10 @@ The table gives the outcome wherever two requests can meet on one address or res
        which goes first while the completed word waits one cycle in the write buffer. Nothing is
        visible at the ports.
    * - A reset during a transfer between ``aclk`` and ``clk``
-     - ``rst_n`` alone answers an accepted access with SLVERR, and such a write has no effect.
-       ``aresetn`` alone completes an accepted write in the register file and loses its response.
-       The rules are in the specification, section 14.6.
+     - ``rst_n`` alone answers an access accepted before the first ``clk`` edge that samples it
+       low as usual, and one accepted at that edge or later with SLVERR (a read returns 0). Such a
+       write has no lasting effect. ``aresetn`` alone completes an accepted write in the register
+       file and loses its response. The rules are in the specification, section 14.6.
    * - A transfer on a stream port in the cycle a core reset begins
      - A beat can complete up to the second ``clk`` edge after the first edge that samples
        ``rst_n`` low. Later beats are not accepted, and a beat held at the output is dropped.

@@ -1871,13 +1871,16 @@ edges that sample the port low.
 
 A core reset alone does the following:
 
-* A transfer accepted at or before the edge at which the register file takes
-  the reset, and not yet answered, is still answered. The response is SLVERR if the register file had
-  not completed the access, and OKAY if it had. Either way the register file
-  ends at its reset values, so a write cut off this way has no effect.
+* An access accepted before edge t is answered as usual. An access accepted
+  at edge t or later is answered SLVERR. The register file ends at its reset
+  values either way, so such a write has no lasting effect. A write accepted
+  at edge t is performed at edge t + 2 and cleared at t + 3.
+* An access accepted at the ``aclk`` edge at which the readies fall (the
+  first ``aclk`` edge at or after ``clk`` edge t + 2) is answered SLVERR after
+  the first ``aclk`` edge following its acceptance instead of the second.
 * A write with only its AW or only its W accepted before the core reset is
-  answered SLVERR once its other half has been accepted after the reset, and
-  has no effect.
+  answered SLVERR, with ``bvalid`` high from the ``aclk`` edge that accepts
+  its other half after the reset, and has no effect.
 * A read answered SLVERR returns 0.
 
 An ``aresetn`` alone does the following:
