@@ -154,7 +154,10 @@ at 0x100 to 0x12C and band 5 registers at the same offsets from 0x200.
      - REPLAY_COUNT
      - RO
      - 0
-     - [15:0] replays of the band
+     - [15:0] restart beats taken at the band's output port (``out*_tvalid``, ``out*_tready`` and
+       ``out*_restart`` high together), not replay pulses. It falls behind JUMP_COUNT when
+       replays merge into one restart beat, and a jump that finds the ring empty is counted only
+       when the next accepted sample leaves as its restart beat.
    * - 0x300
      - PROC_NOISE_OFFSET
      - RW

@@ -1751,7 +1751,7 @@ Every output is a flop output. The status inputs are sampled on ``clk``.
    * - replay6, replay5
      - in
      - 1
-     - replay pulse counted in REPLAY_COUNT
+     - restart beat taken at the band's output port (``out*_tvalid``, ``out*_tready`` and ``out*_restart`` high together), registered once and counted in REPLAY_COUNT
    * - nco6_freq, nco5_freq
      - in
      - 24
