@@ -153,7 +153,7 @@ replay, and ``out*_tag`` carries the tag of the beat's samples.
 tracker. ``est*_valid`` is a one-cycle pulse set by the same clock edge that loads the band's NCO
 frequency registers. ``est*_cfo`` is the band's NCO frequency register itself (signed, 2^-24 turn
 per sample), and ``est*_sfo`` is the tracker's offset state x (ppm, signed Q8.16) captured with that
-load.
+load. ``est*_sfo`` resets to 0.
 
 3.4 Update path
 ---------------
@@ -372,6 +372,10 @@ P >> s < 2^15. With Cr, Ci and Pn the shifted values::
 This is the test ``|C| > (T/256) P`` with a relative error near 2^-15 on each
 side. It does not depend on the signal level, and ``above`` is 0 while
 C and P are 0.
+
+Step 1 is the cycle after ``in_valid``, so step 21, in which T is taken, is
+11 cycles before ``out_valid``. A DET_THRESHOLD write applies to a detector sample when
+it takes effect at least 11 cycles before that sample's ``out_valid``.
 
 5.4 Detection latency
 ---------------------
@@ -657,8 +661,11 @@ cycles after the first of them starts.
 
 A tick is raised every PREDICT_INTERVAL cycles while PREDICT_INTERVAL is not
 zero and ``track_enable`` is high. The counter restarts from reset, from a
-reinitialization and whenever ``track_enable`` is low or the interval is zero,
-and the first tick comes PREDICT_INTERVAL cycles after the restart. A tick
+reinitialization and whenever ``track_enable`` is low or the interval is zero.
+On an idle tracker the first tick's operation starts PREDICT_INTERVAL + 1
+cycles after the last cycle with ``track_enable`` low or ``reinit`` high, and
+PREDICT_INTERVAL + 2 cycles after the last cycle with a zero interval. A new
+nonzero interval takes effect when the count in progress ends. A tick
 that comes while a tick is still pending is merged with it, so intervals
 shorter than the operation time (109 cycles) lose ticks. A prediction loads
 new NCO words like a measurement and applies the jump test to x + d.
@@ -674,10 +681,11 @@ A ``reinit`` pulse aborts any operation and pending request and, at the next
 clock edge, sets x = d = 0, P00 = P11 = min(INIT_VARIANCE, 2^23 − 1) and
 P01 = 0, loads zero into both NCO words with ``nco_load`` high for one cycle
 and ``jump`` low, and starts the gain recompute. Arrivals in the ``reinit``
-cycle are dropped. The core reset leaves the same state after its first cycle
-without ``nco_load``. ``busy`` is high during reset and up to cycle t + 103,
-where t is the first cycle with ``rst_n`` high. One cycle of reset is enough
-for the tracker.
+cycle are dropped. While the core reset or the MBIST hold keeps the tracker
+in reset, x, d and P read 0 and ``busy`` reads 1. When the reset ends, the
+same initial state is loaded without ``nco_load`` at the end of cycle t, the
+first cycle with ``rst_n`` high, and ``busy`` stays high up to cycle t + 103.
+One cycle of reset is enough for the tracker.
 
 Register inputs are sampled during an operation at the cycles of the table
 above, and the model assumes them constant. Software changes them while
