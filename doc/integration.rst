@@ -22,9 +22,10 @@ it. Section 8 lists the estimates and what is left open.
 
 The chip's clock generator divides ``aclk`` from ``clk`` and delivers it on its own port, with each
 rising edge of ``aclk`` aligned to every other rising edge of ``clk`` at the block's pins. The two
-are timed together as related clocks, and the block has no synchronizer between them, so the skew
-between the two ports at the block's pins must be held by the chip's clock tree within the setup
-uncertainty of 30 ps. ``tck`` is asynchronous to both.
+are timed together as related clocks, and the block has no synchronizer between them. Sign-off
+timed the crossing with both clocks ideal and aligned at the ports, which covers a skew between
+the two ports of 10 ps for hold and 30 ps for setup, the clock uncertainties. The chip's clock
+tree must hold the skew at the block's pins within those figures. ``tck`` is asynchronous to both.
 
 The following table gives the clock ports.
 
