@@ -238,8 +238,8 @@ func       0            0          ``clk`` 1 GHz, ``aclk`` 500 MHz,          fro
 shift      1            1          all three at 10 ns from the tester,       all held high
                                    in phase at the block's pins
 capture    1            0          as in func                                all held high
-mbist      0            0          ``clk`` 1 GHz, ``tck`` up to 50 MHz       ``rst_n`` and ``trst_n``
-                                                                             high
+mbist      0            0          ``clk`` 1 GHz, ``tck`` 1 to 50 MHz from   ``rst_n`` and ``trst_n``
+                                   start until done has been read            high
 =========  ===========  =========  ========================================  ==========================
 
 The block's TAP has no boundary-scan register and can be placed in the chip's TAP chain or reached

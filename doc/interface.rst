@@ -338,6 +338,10 @@ engines and reads the results. A run needs the following conditions:
 * ``trst_n`` high for at least two ``clk`` cycles, because the core ignores the TAP while its copy
   of ``trst_n`` is low.
 * ``clk`` running. A run takes 10,243 ``clk`` cycles from launch to done, 10.243 us at 1 GHz.
+* ``tck`` running at 1 MHz or faster from the Update-DR that sets start until done has been read.
+  The TAP clears start only after it has sampled done low and then high, and the done of an
+  earlier run is low only during the 10.243 us of the new run. With ``tck`` stopped, or slower
+  than about 100 kHz, through a second run, MBIST_STATUS therefore never reports done.
 
 ``aclk`` is not needed, and AXI accesses work during MBIST. From a few ``clk`` cycles after select
 is set until it is cleared, the receive path is held in its core-reset state: ``in*_tready`` and
