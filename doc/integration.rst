@@ -71,7 +71,9 @@ and sign-off times the crossing between the two with these insertions.
 Each clock domain has its own active-low reset port. ``rst_n`` and ``aresetn`` are sampled as data
 by a two-flop synchronizer in their own clock, so that clock must run while the reset is low, and
 both assertion and release take two edges. ``trst_n`` clears the TAP asynchronously and needs no
-clock edge. The effect of each reset alone is given in the Balloch-MLS Specification, sections
+clock edge. ``tap_tms`` must be held at 1 while ``trst_n`` rises, as IEEE 1149.1 recommends, so
+that every cleared TAP flop's next value equals its clear value and the release needs no timing
+against ``tck``. The effect of each reset alone is given in the Balloch-MLS Specification, sections
 2.2 and 14.6.
 
 The minimum length of each reset is given in the following table, counted in the edges of its own

@@ -353,7 +353,8 @@ is set until it is cleared, the receive path is held in its core-reset state: ``
 A complete run is made with the steps below. Each instruction is loaded through Shift-IR, each
 data register through Shift-DR, and every scan returns to Run-Test/Idle.
 
-#. Hold ``trst_n`` low for at least 20 ns, release it and go to Run-Test/Idle.
+#. Hold ``trst_n`` low for at least 20 ns, release it with ``tap_tms`` at 1 and go to
+   Run-Test/Idle.
 #. Load MBIST_CTRL and shift 0b11 into its data register. Select and start are set at Update-DR,
    and the run is launched a few ``clk`` cycles later.
 #. Load MBIST_STATUS and scan its 9 bits with TDI at 0 until bit 0, the first bit out, is 1.

@@ -191,13 +191,13 @@ reason = "accesses are whole words, and no writable register field reaches bit 2
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset_core.stage1"]
-reason = "core reset synchronizer, asserted asynchronously and released on clk"
+reason = "core reset synchronizer, two plain flops that sample rst_n as data, so assertion and release both take two edges of a running clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["aresetn"]
 to     = ["u_reset_axi.stage1"]
-reason = "AXI reset synchronizer, asserted asynchronously and released on aclk"
+reason = "AXI reset synchronizer, two plain flops that sample aresetn as data, so assertion and release both take two edges of a running aclk"
 
 [[crossing]]
 scheme = "reset"
@@ -209,7 +209,7 @@ reason = "TAP reset into clk, so that a TAP reset also drops the MBIST select"
 scheme = "other"
 from   = ["trst_n"]
 to     = ["u_tap.ir", "u_tap.mbist_select", "u_tap.mbist_start", "u_tap.start_seen", "u_tap.state", "u_tap.tap_tdo"]
-reason = "the TAP clears asynchronously from trst_n as IEEE 1149.1 requires, and trst_n is released with tck parked"
+reason = "the TAP clears asynchronously from trst_n as IEEE 1149.1 requires, and tap_tms is held at 1 while trst_n rises, so every cleared flop's next value equals its clear value and the release is safe at any tck edge"
 
 [[crossing]]
 scheme = "synchroniser"
