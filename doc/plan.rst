@@ -1197,16 +1197,19 @@ packer after its word has moved on, also stops the run.
 2. A restart beat carries the window start of the replay whose pulse set its
    flag. That is the oldest valid sample when the pulse arrives, counting a
    sample accepted in the same cycle.
-3. After a replay pulse, at most two beats per FIFO entry leave ahead of the
+3. A restart beat never lies past the oldest accepted sample that has not
+   left yet. Every accepted sample therefore leaves at least once, ahead of
+   the restart beat or inside the replay.
+4. After a replay pulse, at most two beats per FIFO entry leave ahead of the
    restart beat.
-4. No beat comes from a word written before the last core reset or MBIST run.
-5. Every counter stays in its range. pending equals write_count less
+5. No beat comes from a word written before the last core reset or MBIST run.
+6. Every counter stays in its range. pending equals write_count less
    read_count, and fill and write_count agree with the samples accepted since
    reset. ``ring_pipeline`` also checks that oldest equals write_count less
    fill.
-6. A completed word never finds the write buffer full, and in
+7. A completed word never finds the write buffer full, and in
    ``ring_messages`` read data never finds the FIFO full.
-7. From every reachable state, a state can be reached in which every accepted
+8. From every reachable state, a state can be reached in which every accepted
    sample and every replay has been delivered. In ``ring_pipeline``,
    ``wr_ready`` must then be high and ``replay_active`` low. This liveness
    property is how the models show that nothing deadlocks. rumur's own check

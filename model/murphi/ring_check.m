@@ -25,6 +25,7 @@ type
   replays_t : 0..REPLAYS;
   pulse_t   : 0..REPLAYS - 1;
   beats_t   : 0..2 * ENTRIES;
+  unsent_t  : 0..COUNTS;
 
   -- A word holds the tag of its sample0, and sample1 is one higher. pulse
   -- numbers the replay that a restart entry answers and serves the check
@@ -44,6 +45,7 @@ var
   windows     : array [pulse_t] of count_t;
   first_pulse : pulse_t;
   replays     : replays_t;
+  unsent      : unsent_t;
 
 -- =============================================================================
 -- Accepted samples and replays
@@ -56,11 +58,16 @@ begin
   expect      := 0;
   first_pulse := 0;
   replays     := 0;
+  unsent      := 0;
   undefine windows;
 end;
 
 procedure count_accept();
 begin
+  if unsent = COUNTS then
+    error "more samples waiting to leave than the tags tell apart";
+  end;
+  unsent   := unsent + 1;
   accepted := (accepted + 1) % COUNTS;
   if held < CAPACITY then
     held := held + 1;
@@ -91,12 +98,15 @@ end;
 -- Output beat
 -- =============================================================================
 
--- A restart beat must start the window of the replay whose pulse set its
--- flag. Replays still waiting ahead of that one were overtaken.
+-- unsent counts the accepted samples that have not left once, which are the
+-- newest ones. A restart beat must start the window of the replay whose
+-- pulse set its flag, and it may not lie past the oldest unsent sample.
+-- Replays still waiting ahead of that one were overtaken.
 procedure check_beat(tag : data_t; half : boolean; restart : boolean; pulse : pulse_t;
                      var answered : replays_t);
 var
   sample : count_t;
+  age    : unsent_t;
 begin
   if tag = STALE then
     error "beat read from a word written before the last reset";
@@ -107,11 +117,20 @@ begin
     sample := tag;
   end;
 
+  -- a sample 16 places back shares its tag with the next one to come
+  age := (accepted + COUNTS - sample) % COUNTS;
+  if age = 0 then
+    age := COUNTS;
+  end;
+
   answered := 0;
   if restart then
     answered := (pulse + REPLAYS - first_pulse) % REPLAYS + 1;
     if replays = 0 | answered > replays then
       error "restart beat with no replay waiting for it";
+    end;
+    if age < unsent then
+      error "restart beat skips an accepted sample that never left";
     end;
     if windows[pulse] != sample then
       error "restart beat does not start the replay window";
@@ -129,5 +148,9 @@ begin
       error "beat out of order, a sample was lost or repeated";
     end;
     expect := (expect + 1) % COUNTS;
+  end;
+
+  if age = unsent then
+    unsent := unsent - 1;
   end;
 end;

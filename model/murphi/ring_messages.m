@@ -347,4 +347,4 @@ invariant "counts agree with the pointers and the accepted samples"
   counts_agree(write_count, read_count, pending, fill);
 
 liveness "every accepted sample and replay is delivered"
-  replays = 0 & !replay_full & expect = accepted & queue_count = 0 & !beat.full;
+  replays = 0 & !replay_full & expect = accepted & unsent = 0 & queue_count = 0 & !beat.full;

@@ -353,4 +353,4 @@ invariant "oldest is write_count less fill"
   oldest = (write_count + COUNTS - fill) % COUNTS;
 
 liveness "every accepted sample and replay is delivered"
-  replays = 0 & expect = accepted & fifo_count = 0 & wr_ready & !replay_active;
+  replays = 0 & expect = accepted & unsent = 0 & fifo_count = 0 & wr_ready & !replay_active;
