@@ -80,6 +80,7 @@
       "+test=workload",
       "+test=replay",
       "+test=replay_offsets",
+      "+test=replay_stall",
       "+test=tracker",
       "+test=derotation",
       "+test=resets",

@@ -24,6 +24,7 @@ package mls_model_ring;
     int unsigned written;
     bit [15:0]   first_tag;
     int unsigned next_index;
+    int unsigned unsent;
     replay_item  first_replay;
     replay_item  last_replay;
     int unsigned replays;
@@ -47,6 +48,7 @@ package mls_model_ring;
       written    = 0;
       first_tag  = '0;
       next_index = 0;
+      unsent     = 0;
       old_beats    = 0;
       replays      = 0;
       first_replay = null;
@@ -117,6 +119,15 @@ package mls_model_ring;
       end
       index = written - 1 - distance;
 
+      // unsent is the oldest sample that has not left yet
+      if (restart && index > unsent) begin
+        return $sformatf("restart beat tag %0d skips tags %0d to %0d, which never left", tag, tag_of(unsent),
+                         tag_of(index - 1));
+      end
+      if (index == unsent) begin
+        unsent++;
+      end
+
       if (restart) begin
         match = -1;
         item  = first_replay;
@@ -166,6 +177,9 @@ package mls_model_ring;
     function string drained();
       if (replays != 0) begin
         return $sformatf("%0d replay without a restart beat", replays);
+      end
+      if (unsent != written) begin
+        return $sformatf("%0d accepted samples never left", written - unsent);
       end
       if (next_index != written) begin
         return $sformatf("%0d accepted samples never left", written - next_index);

@@ -861,6 +861,10 @@ module balloch_mls_tb;
     if (u_band5.expect_valid && 16'(u_band5.expect_tag) != 16'(u_band5.accepted)) begin
       fail($sformatf("band5 delivered up to tag %0d of %0d accepted", 16'(u_band5.expect_tag), 16'(u_band5.accepted)));
     end
+    if (u_band6.lost + u_band6.accepted - u_band6.unsent != 0 || u_band5.lost + u_band5.accepted - u_band5.unsent != 0) begin
+      fail($sformatf("accepted samples that never left: band6 %0d, band5 %0d",
+                     u_band6.lost + u_band6.accepted - u_band6.unsent, u_band5.lost + u_band5.accepted - u_band5.unsent));
+    end
   endtask
 
   // Counters of the register file against the bench
@@ -1130,6 +1134,180 @@ module balloch_mls_tb;
         fail($sformatf("offset %0d: replays of %0d and %0d beats", j, u_band6.since_restart, u_band5.since_restart));
       end
     end
+
+    drain_and_compare();
+    compare_counters();
+  endtask
+
+  // ===========================================================================
+  // replay_stall
+  // ===========================================================================
+
+  // A ring stalled for long holds up to 1,027 unfetched samples, three more
+  // than its 1,024 valid ones. A replay then must not skip the oldest of
+  // them, so the restart beat must carry the oldest tag that has not left.
+
+  localparam int STALL_TRIALS = 6;
+  localparam int STALL_LIMIT  = 9000;
+
+  // Hold both outputs low until both rings refuse input
+  task automatic stall_until_full();
+    longint waited;
+    set_ready(u_band6.READY_LOW);
+    waited = 0;
+    while ((u_band6.low_run < 40 || u_band5.low_run < 40) && waited < STALL_LIMIT) begin
+      clocks(1);
+      waited++;
+    end
+    if (waited >= STALL_LIMIT) begin
+      fail($sformatf("input still taken after %0d cycles of output stall", STALL_LIMIT));
+    end
+  endtask
+
+  // One jump, which replays both bands, seen through its load
+  task automatic stall_jump(input logic [23:0] value);
+    longint waited;
+    sfo_write(6, value);
+    waited = 0;
+    while (!est6_valid && waited < 2000) begin
+      clocks(1);
+      waited++;
+    end
+    if (!est6_valid) begin
+      fail("jump without a load");
+    end
+    clocks(1);
+  endtask
+
+  // Restart beats since 'restarts6' and 'restarts5', the last of them at the
+  // oldest tag that had not left
+  task automatic expect_stall_restart(input string what, input longint restarts6, input longint restarts5,
+                                      input longint count);
+    wait_restarts(restarts6 + count, restarts5 + count, 2000);
+    wait_caught_up(6000);
+    $display("%s: band6 restart tag %0d, oldest unsent %0d; band5 restart tag %0d, oldest unsent %0d", what,
+             u_band6.restart_tag, 16'(u_band6.restart_unsent), u_band5.restart_tag, 16'(u_band5.restart_unsent));
+    if (u_band6.restarts != restarts6 + count || u_band5.restarts != restarts5 + count) begin
+      fail($sformatf("%s: %0d and %0d restart beats, expected %0d", what, u_band6.restarts - restarts6,
+                     u_band5.restarts - restarts5, count));
+    end
+    if (u_band6.restart_gap != 0 || u_band5.restart_gap != 0) begin
+      fail($sformatf("%s: restart tags %0d and %0d, oldest tags not sent %0d and %0d", what, u_band6.restart_tag,
+                     u_band5.restart_tag, 16'(u_band6.restart_unsent), 16'(u_band5.restart_unsent)));
+    end
+  endtask
+
+  // The transaction model must refuse a restart beat that skips a sample
+  function automatic void ring_model_skip();
+    mls_model_ring::ring_model ring;
+    string message;
+    ring = new(8);
+    for (int i = 0; i < 1031; i++) begin
+      void'(ring.accept(16'(i)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      message = ring.check(16'(i), 1'b0);
+      if (message != "") begin
+        fail($sformatf("ring model: %s", message));
+      end
+    end
+    ring.replay();
+    message = ring.check(ring.oldest_tag(), 1'b1);
+    $display("ring model, restart at tag %0d with tag 4 not sent: %s", ring.oldest_tag(), message);
+    if (message == "") begin
+      fail("ring model took a restart beat that skips tags 4 to 6");
+    end
+  endfunction
+
+  task automatic test_replay_stall();
+    longint restarts6;
+    longint restarts5;
+
+    ring_model_skip();
+
+    power_up(1'b0);
+    configure(24'h000000, 1'b0);
+    u_band6.detect_check = 1'b1;
+    u_band5.detect_check = 1'b1;
+    set_ready(u_band6.READY_HIGH);
+    start_streams(u_band6.OFFER_PACED, u_band6.CONTENT_RANDOM);
+    clocks(1200);
+    u_band6.clear_live_lag();
+    u_band5.clear_live_lag();
+    clocks(800);
+    u_band6.set_live_lag(0);
+    u_band5.set_live_lag(0);
+
+    // one jump per stall, at several phases of the input
+    for (int i = 0; i < STALL_TRIALS; i++) begin
+      clocks(1500 + 300 * i);
+      restarts6 = u_band6.restarts;
+      restarts5 = u_band5.restarts;
+      stall_until_full();
+      stall_jump((i % 2 == 0) ? 24'h090000 : 24'hF70000);
+      clocks(20 + 36 * i);
+      set_ready(u_band6.READY_HIGH);
+      expect_stall_restart($sformatf("stall %0d", i), restarts6, restarts5, 1);
+    end
+
+    // two jumps in one stall, whose pulses merge
+    clocks(2000);
+    restarts6 = u_band6.restarts;
+    restarts5 = u_band5.restarts;
+    stall_until_full();
+    stall_jump(24'h090000);
+    clocks(300);
+    stall_jump(24'hF70000);
+    clocks(100);
+    set_ready(u_band6.READY_HIGH);
+    expect_stall_restart("two jumps in one stall", restarts6, restarts5, 1);
+
+    // output low from a core reset, a jump while the rings hold their first
+    // few samples, a second once they are full: the first restart beat waits
+    // in the FIFO meanwhile
+    stop_streams();
+    clocks(40);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    configure(24'h000000, 1'b0);
+    set_ready(u_band6.READY_LOW);
+    restarts6 = u_band6.restarts;
+    restarts5 = u_band5.restarts;
+    start_streams(u_band6.OFFER_PACED, u_band6.CONTENT_RANDOM);
+    stall_jump(24'h090000);
+    $display("first jump after %0d and %0d samples", u_band6.accepted, u_band5.accepted);
+    stall_until_full();
+    stall_jump(24'hF70000);
+    clocks(60);
+
+    // The bands judge a restart tag against the last load only, and the
+    // first restart beat leaves after the second load, so it is checked here.
+    u_band6.check_restart = 1'b0;
+    u_band5.check_restart = 1'b0;
+    u_band6.restart_log.delete();
+    u_band5.restart_log.delete();
+    set_ready(u_band6.READY_HIGH);
+    expect_stall_restart("jump early and late in a stall from reset", restarts6, restarts5, 2);
+    if (u_band6.restart_log.size() == 0 || u_band5.restart_log.size() == 0
+        || u_band6.restart_log[0] != 0 || u_band5.restart_log[0] != 0) begin
+      fail("the first replay after a core reset does not start at tag 0");
+    end
+    u_band6.check_restart = 1'b1;
+    u_band5.check_restart = 1'b1;
+
+    // output low from a core reset, one jump once the rings are full
+    stop_streams();
+    clocks(40);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    configure(24'h000000, 1'b0);
+    set_ready(u_band6.READY_LOW);
+    restarts6 = u_band6.restarts;
+    restarts5 = u_band5.restarts;
+    start_streams(u_band6.OFFER_PACED, u_band6.CONTENT_RANDOM);
+    stall_until_full();
+    stall_jump(24'h090000);
+    clocks(150);
+    set_ready(u_band6.READY_HIGH);
+    expect_stall_restart("one jump in a stall from reset", restarts6, restarts5, 1);
 
     drain_and_compare();
     compare_counters();
@@ -2141,6 +2319,7 @@ module balloch_mls_tb;
       "workload":       test_workload();
       "replay":         test_replay();
       "replay_offsets": test_replay_offsets();
+      "replay_stall":   test_replay_stall();
       "tracker":        test_tracker();
       "derotation":     test_derotation();
       "resets":         test_resets();

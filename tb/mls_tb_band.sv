@@ -492,9 +492,17 @@ module mls_tb_band #(
   bit          stall_count [8192];
   longint      stalled     = 0;
 
-  // Replay bookkeeping
+  // Replay bookkeeping. unsent is the oldest sample since the last core
+  // reset that has not left yet, and restart_gap the last restart beat's
+  // distance from it (above 0 when samples were skipped). lost counts the
+  // skipped samples since time zero.
+  longint unsent           = 0;
+  longint lost             = 0;
+  longint restart_unsent   = 0;
+  longint restart_gap      = 0;
   longint restart_cycle    = 0;
   longint restart_tag      = 0;
+  longint restart_log [$];
   longint since_restart    = 0;
   bit     catching_up      = 1'b0;
   longint catchup_cycles   = 0;
@@ -590,10 +598,12 @@ module mls_tb_band #(
     logic [23:0] words [$];
     logic [23:0] next_phase;
     longint      lag;
+    longint      index;
 
     if (core_hold) begin
       expect_valid = 1'b0;
       catching_up  = 1'b0;
+      unsent       = 0;
       reset_phases();
       epoch++;
     end else if (out_tvalid && out_tready) begin
@@ -615,6 +625,23 @@ module mls_tb_band #(
       source       = history[out_tag];
       lag          = cycle - accept_cycle[out_tag];
 
+      // every accepted sample leaves at least once
+      index = accepted - 1 - lag_of(out_tag);
+      if (out_restart) begin
+        restart_unsent = unsent;
+        restart_gap    = index - unsent;
+        if (index > unsent) begin
+          tag_errors++;
+          fail($sformatf("restart tag %0d skips tags %0d to %0d, which were accepted and never left", out_tag,
+                         16'(unsent), 16'(index - 1)));
+          lost   = lost + index - unsent;
+          unsent = index;
+        end
+      end
+      if (index == unsent) begin
+        unsent++;
+      end
+
       // replay start
       if (out_restart) begin
         check_restart_tag(out_tag);
@@ -622,6 +649,7 @@ module mls_tb_band #(
         restarts_counted++;
         restart_cycle = cycle;
         restart_tag   = out_tag;
+        restart_log.push_back(out_tag);
         since_restart = 0;
         catching_up   = 1'b1;
         reset_phases();
