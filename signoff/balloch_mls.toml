@@ -260,6 +260,11 @@ files    = ["tb/unit/mls_axi_slave_tb.sv"]
 top      = "mls_reset_sync_tb"
 files    = ["tb/unit/mls_reset_sync_tb.sv"]
 
+[[extra_bench]]
+top      = "mls_mbist_cross_tb"
+files    = ["tb/mls_tb_tap.sv", "tb/unit/mls_mbist_cross_tb.sv"]
+plusargs = ["+order=select_first", "+order=select_last", "+order=together"]
+
 # ------------------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------------------
