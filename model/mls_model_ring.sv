@@ -95,9 +95,18 @@ package mls_model_ring;
       replays++;
     endfunction
 
-    // Tag the next restart beat must carry, when written > 0
+    // Tag the next restart beat must carry, when written > 0 and once every
+    // beat ahead of it has left
     function bit [15:0] oldest_tag();
-      return tag_of(written - fill());
+      return tag_of(restart_index(written - fill()));
+    endfunction
+
+    // A replay restarts at the older of its window start and the oldest
+    // sample that has not left. Every sample fetched before the pulse leaves
+    // ahead of the restart beat, so at that beat the latter is the oldest
+    // sample that the ring had not fetched.
+    function int unsigned restart_index(int unsigned start);
+      return (start < unsent) ? start : unsent;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -124,15 +133,12 @@ package mls_model_ring;
         return $sformatf("restart beat tag %0d skips tags %0d to %0d, which never left", tag, tag_of(unsent),
                          tag_of(index - 1));
       end
-      if (index == unsent) begin
-        unsent++;
-      end
 
       if (restart) begin
         match = -1;
         item  = first_replay;
         for (int j = 0; j < replays; j++) begin
-          if (match < 0 && item.start == index) begin
+          if (match < 0 && restart_index(item.start) == index) begin
             match = j;
           end
           item = item.next;
@@ -142,7 +148,7 @@ package mls_model_ring;
             return $sformatf("restart beat tag %0d without a replay", tag);
           end
           item = first_replay;
-          return $sformatf("restart beat tag %0d, expected %0d", tag, tag_of(item.start));
+          return $sformatf("restart beat tag %0d, expected %0d", tag, tag_of(restart_index(item.start)));
         end
 
         // Earlier replays whose restart never left were overtaken
@@ -157,7 +163,14 @@ package mls_model_ring;
         end
         next_index = index + 1;
         old_beats  = 0;
+        if (index == unsent) begin
+          unsent++;
+        end
         return "";
+      end
+
+      if (index == unsent) begin
+        unsent++;
       end
 
       if (index != next_index) begin

@@ -44,6 +44,8 @@ module mls_ring (
   logic [10:0] oldest;
   logic [10:0] fill;
   logic [10:0] pending;
+  logic [10:0] unfetched;
+  logic [10:0] frontier;
   logic [9:0]  write_word;
   logic        restart_pending;
 
@@ -51,6 +53,8 @@ module mls_ring (
   logic [10:0] oldest_next;
   logic [10:0] fill_next;
   logic [10:0] pending_next;
+  logic [10:0] unfetched_next;
+  logic [10:0] frontier_next;
   logic        restart_pending_next;
 
   // ---------------------------------------------------------------------------
@@ -158,13 +162,47 @@ module mls_ring (
   // A replay restarts the read side at the oldest valid sample, counting a
   // sample accepted in the same cycle. A fetch issued in that cycle still
   // belongs to the old sequence and is delivered ahead of the restart beat.
+  //
+  // With the output stalled, up to three samples older than the oldest valid
+  // one can still wait in the macros, never fetched. A replay then restarts
+  // at the oldest unfetched sample instead, so that none is skipped.
+  // unfetched counts the samples never fetched and frontier is the oldest of
+  // them. A fetch takes new samples only once the read side has passed the
+  // samples that an earlier replay fetches again (pending less unfetched).
+
+  logic [1:0] fresh_amount;
+  logic       behind;
 
   assign write_count_next = write_count + {10'd0, accept};
   assign fill_next        = fill + {10'd0, accept & ~fill[10]};
   assign oldest_next      = oldest + {10'd0, accept & fill[10]};
 
-  assign pending_next = replay ? fill_next
-                               : pending + {10'd0, accept} - {9'd0, fetch_amount};
+  always_comb begin
+    if (pending == unfetched) begin
+      fresh_amount = fetch_amount;
+    end else if (pending == unfetched + 11'd1) begin
+      fresh_amount = {1'b0, fetch_amount[1]};
+    end else begin
+      fresh_amount = 2'd0;
+    end
+  end
+
+  assign unfetched_next = unfetched + {10'd0, accept} - {9'd0, fresh_amount};
+  assign frontier_next  = frontier + {9'd0, fresh_amount};
+
+  // unfetched_next above 1,024, the most that fill holds. unfetched never
+  // exceeds 1,027, so bits 9:2 are zero while bit 10 is set.
+  assign behind = unfetched[10] & ({1'b0, unfetched[1:0]} + {2'd0, accept} > {1'b0, fresh_amount});
+
+  always_comb begin
+    if (!replay) begin
+      pending_next = pending + {10'd0, accept} - {9'd0, fetch_amount};
+    end else if (behind) begin
+      pending_next = unfetched_next;
+    end else begin
+      pending_next = fill_next;
+    end
+  end
 
   assign restart_pending_next = replay | (restart_pending & ~fetch);
 
@@ -175,6 +213,8 @@ module mls_ring (
       oldest          <= 11'd0;
       fill            <= 11'd0;
       pending         <= 11'd0;
+      unfetched       <= 11'd0;
+      frontier        <= 11'd0;
       write_word      <= 10'd0;
       buffer_valid    <= 1'b0;
       wr_ready        <= 1'b0;
@@ -185,13 +225,15 @@ module mls_ring (
       oldest          <= oldest_next;
       fill            <= fill_next;
       pending         <= pending_next;
+      unfetched       <= unfetched_next;
+      frontier        <= frontier_next;
       write_word      <= write_word + {9'd0, write_go};
       buffer_valid    <= buffer_valid_next;
       wr_ready        <= ~(write_count_next[0] & buffer_valid_next);
       restart_pending <= restart_pending_next;
       replay_active   <= restart_pending_next | (replay_active & (pending_next != 11'd0));
       if (replay) begin
-        read_count <= oldest_next;
+        read_count <= behind ? frontier_next : oldest_next;
       end else begin
         read_count <= read_count + {9'd0, fetch_amount};
       end

@@ -1197,7 +1197,8 @@ module balloch_mls_tb;
     end
   endtask
 
-  // The transaction model must refuse a restart beat that skips a sample
+  // The transaction model, with tags 4 to 1,030 not sent and its window
+  // at tag 7, must refuse a restart beat there and take one at tag 4
   function automatic void ring_model_skip();
     mls_model_ring::ring_model ring;
     string message;
@@ -1212,10 +1213,25 @@ module balloch_mls_tb;
       end
     end
     ring.replay();
-    message = ring.check(ring.oldest_tag(), 1'b1);
-    $display("ring model, restart at tag %0d with tag 4 not sent: %s", ring.oldest_tag(), message);
+
+    message = ring.check(16'd7, 1'b1);
+    $display("ring model, restart beat at tag 7: %s", message);
     if (message == "") begin
       fail("ring model took a restart beat that skips tags 4 to 6");
+    end
+
+    if (ring.oldest_tag() != 16'd4) begin
+      fail($sformatf("ring model expects the restart beat at tag %0d, not 4", ring.oldest_tag()));
+    end
+    message = ring.check(16'd4, 1'b1);
+    for (int i = 5; i < 1031 && message == ""; i++) begin
+      message = ring.check(16'(i), 1'b0);
+    end
+    if (message == "") begin
+      message = ring.drained();
+    end
+    if (message != "") begin
+      fail($sformatf("ring model, replay from tag 4: %s", message));
     end
   endfunction
 

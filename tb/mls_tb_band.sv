@@ -390,7 +390,10 @@ module mls_tb_band #(
     end
   end
 
-  // The restart tag must be the oldest valid sample at the last load
+  // The restart tag must be the older of the oldest valid sample at the last
+  // load and the oldest sample that has not left. Every sample fetched before
+  // the replay leaves ahead of the restart beat, so the latter is the oldest
+  // sample that the ring had not fetched.
   function automatic void check_restart_tag(logic [15:0] tag);
     longint low;
     longint high;
@@ -398,8 +401,15 @@ module mls_tb_band #(
     earliest = (cycle - stall_cycle > 5000) ? load_written - 1 : load_accepted - 4;
     low  = (earliest > RING_SIZE) ? earliest - RING_SIZE : 0;
     high = (load_written > RING_SIZE) ? load_written - RING_SIZE : 0;
+    if (restart_unsent < low) begin
+      low = restart_unsent;
+    end
+    if (restart_unsent < high) begin
+      high = restart_unsent;
+    end
     if (check_restart && 16'(tag - 16'(low)) > 16'(high - low)) begin
-      fail($sformatf("restart tag %0d, oldest valid sample is %0d to %0d", tag, 16'(low), 16'(high)));
+      fail($sformatf("restart tag %0d, expected %0d to %0d (oldest valid sample or oldest not sent)", tag,
+                     16'(low), 16'(high)));
     end
   endfunction
 

@@ -49,6 +49,8 @@ var
   read_count     : count_t;
   fill           : fill_t;
   pending        : pending_t;
+  unfetched      : pending_t;
+  frontier       : count_t;
   write_word     : word_t;
   macro          : array [0..WORDS - 1] of data_t;
 
@@ -98,6 +100,8 @@ begin
   read_count     := 0;
   fill           := 0;
   pending        := 0;
+  unfetched      := 0;
+  frontier       := 0;
   write_word     := 0;
   undefine packer_tag;
   undefine restart_pulse;
@@ -163,6 +167,7 @@ begin
 
   write_count := (write_count + 1) % COUNTS;
   pending     := pending + 1;
+  unfetched   := unfetched + 1;
   if fill < CAPACITY then
     fill := fill + 1;
   end;
@@ -193,6 +198,7 @@ rule "ring answers a fetch"
 var
   message : entry_t;
   amount  : 1..2;
+  fresh   : 0..2;
 begin
   if read_words = ENTRIES then
     error "read data with every queue entry already in flight";
@@ -215,26 +221,43 @@ begin
     undefine message.pulse;
   end;
 
+  -- samples fetched for the first time
+  if pending = unfetched then
+    fresh := amount;
+  elsif pending = unfetched + 1 & amount = 2 then
+    fresh := 1;
+  else
+    fresh := 0;
+  end;
+
   read_data[read_words] := message;
   read_words     := read_words + 1;
   fetch_requests := fetch_requests - 1;
   read_count     := (read_count + amount) % COUNTS;
   pending        := pending - amount;
+  unfetched      := unfetched - fresh;
+  frontier       := (frontier + fresh) % COUNTS;
   ring_state     := RING_LIVE;
   undefine restart_pulse;
 end;
 
 -- The window is taken when the ring sees the request. Beats ahead of the
 -- restart are counted from then, since old fetches go on while the request
--- waits on its link.
+-- waits on its link. The read side restarts at the older of the oldest
+-- valid sample and the oldest sample never fetched.
 rule "ring takes a replay"
   replay_full
 ==>
 begin
   switch ring_state
   case RING_LIVE, RING_RESTART:
-    read_count    := (write_count + COUNTS - fill) % COUNTS;
-    pending       := fill;
+    if unfetched > CAPACITY then
+      read_count := frontier;
+      pending    := unfetched;
+    else
+      read_count := (write_count + COUNTS - fill) % COUNTS;
+      pending    := fill;
+    end;
     ring_state    := RING_RESTART;
     restart_pulse := replay_pulse;
   end;
@@ -345,6 +368,12 @@ end;
 
 invariant "counts agree with the pointers and the accepted samples"
   counts_agree(write_count, read_count, pending, fill);
+
+invariant "frontier is write_count less unfetched"
+  frontier = (write_count + COUNTS - unfetched) % COUNTS;
+
+invariant "the read side never passes a sample that was never fetched"
+  unfetched <= pending;
 
 liveness "every accepted sample and replay is delivered"
   replays = 0 & !replay_full & expect = accepted & unsent = 0 & queue_count = 0 & !beat.full;

@@ -26,6 +26,8 @@ var
   oldest          : count_t;
   fill            : fill_t;
   pending         : pending_t;
+  unfetched       : pending_t;
+  frontier        : count_t;
   write_word      : word_t;
   restart_pending : boolean;
   restart_pulse   : pulse_t;
@@ -73,6 +75,8 @@ begin
   oldest          := 0;
   fill            := 0;
   pending         := 0;
+  unfetched       := 0;
+  frontier        := 0;
   write_word      := 0;
   restart_pending := false;
   replay_active   := false;
@@ -138,6 +142,7 @@ ruleset rst_n : boolean; wr_valid : boolean; replay : boolean; rd_ready : boolea
     packer_fetch         : boolean;
     fetch                : boolean;
     fetch_amount         : amount_t;
+    fresh_amount         : amount_t;
     half                 : boolean;
     pop                  : boolean;
     pop_entry            : boolean;
@@ -148,6 +153,9 @@ ruleset rst_n : boolean; wr_valid : boolean; replay : boolean; rd_ready : boolea
     fill_next            : fill_t;
     oldest_next          : count_t;
     pending_next         : pending_t;
+    unfetched_next       : pending_t;
+    frontier_next        : count_t;
+    behind               : boolean;
     restart_pending_next : boolean;
     buffer_valid_next    : boolean;
   begin
@@ -289,15 +297,32 @@ ruleset rst_n : boolean; wr_valid : boolean; replay : boolean; rd_ready : boolea
     else
       oldest_next := oldest;
     end;
-    if replay then
-      pending_next := fill_next;
+
+    -- samples never fetched, which a replay must not pass
+    if pending = unfetched then
+      fresh_amount := fetch_amount;
+    elsif pending = unfetched + 1 & fetch_amount = 2 then
+      fresh_amount := 1;
     else
+      fresh_amount := 0;
+    end;
+    unfetched_next := unfetched + (accept ? 1 : 0) - fresh_amount;
+    frontier_next  := (frontier + fresh_amount) % COUNTS;
+    behind         := unfetched_next > CAPACITY;
+
+    if !replay then
       pending_next := pending + (accept ? 1 : 0) - fetch_amount;
+    elsif behind then
+      pending_next := unfetched_next;
+    else
+      pending_next := fill_next;
     end;
     restart_pending_next := replay | (restart_pending & !fetch);
     buffer_valid_next    := buffer_load | (buffer_valid & !write_go);
 
-    if replay then
+    if replay & behind then
+      read_count := frontier_next;
+    elsif replay then
       read_count := oldest_next;
     else
       read_count := (read_count + fetch_amount) % COUNTS;
@@ -307,6 +332,8 @@ ruleset rst_n : boolean; wr_valid : boolean; replay : boolean; rd_ready : boolea
     fill            := fill_next;
     oldest          := oldest_next;
     pending         := pending_next;
+    unfetched       := unfetched_next;
+    frontier        := frontier_next;
     restart_pending := restart_pending_next;
     wr_ready        := !(write_count_next % 2 = 1 & buffer_valid_next);
 
@@ -351,6 +378,12 @@ invariant "counts agree with the pointers and the accepted samples"
 
 invariant "oldest is write_count less fill"
   oldest = (write_count + COUNTS - fill) % COUNTS;
+
+invariant "frontier is write_count less unfetched"
+  frontier = (write_count + COUNTS - unfetched) % COUNTS;
+
+invariant "the read side never passes a sample that was never fetched"
+  unfetched <= pending;
 
 liveness "every accepted sample and replay is delivered"
   replays = 0 & expect = accepted & unsent = 0 & fifo_count = 0 & wr_ready & !replay_active;
