@@ -79,7 +79,7 @@ module balloch_mls (
   logic axi_sync_n;
   logic tap_enable;
   logic mbist_select;
-  logic mbist_start;
+  logic mbist_request;
   logic core_hold_n;
   logic tracker_rst_n;
 
@@ -119,6 +119,7 @@ module balloch_mls (
 
   logic         tap_select;
   logic         tap_start;
+  logic         tap_request;
   logic [1:0]   control_sync;
   logic         done6;
   logic         done5;
@@ -138,6 +139,7 @@ module balloch_mls (
     .tap_tdo         (tap_tdo),
     .mbist_select    (tap_select),
     .mbist_start     (tap_start),
+    .mbist_request   (tap_request),
     .mbist_done      (done_all),
     .mbist_pass      ({pass5, pass6}),
     .mbist_signature ({signature5, signature6})
@@ -147,19 +149,20 @@ module balloch_mls (
     .WIDTH (2)
   ) u_sync_control (
     .clk (clk),
-    .d   ({tap_start, tap_select}),
+    .d   ({tap_request, tap_select}),
     .q   (control_sync)
   );
 
-  // The engines start on the rising edge of start and select together, so
-  // the two synchronized levels may arrive in either order.
+  // The request is start and select formed in tck, and it is never set while
+  // select is clear. The engines start on the rising edge of request and
+  // select together, so a request that arrives before its select waits for it.
   always_ff @(posedge clk) begin
     if (!core_sync_n) begin
-      mbist_select <= 1'b0;
-      mbist_start  <= 1'b0;
+      mbist_select  <= 1'b0;
+      mbist_request <= 1'b0;
     end else begin
-      mbist_select <= control_sync[0] & tap_enable & ~test_mode;
-      mbist_start  <= control_sync[1] & tap_enable & ~test_mode;
+      mbist_select  <= control_sync[0] & tap_enable & ~test_mode;
+      mbist_request <= control_sync[1] & tap_enable & ~test_mode;
     end
   end
 
@@ -446,7 +449,7 @@ module balloch_mls (
     .replay          (replay_pulse),
     .replay_active   (replay6_active),
     .mbist_rst_n     (core_sync_n),
-    .mbist_start     (mbist_start),
+    .mbist_request   (mbist_request),
     .mbist_select    (mbist_select),
     .mbist_done      (done6),
     .mbist_pass      (pass6),
@@ -485,7 +488,7 @@ module balloch_mls (
     .replay          (replay_pulse),
     .replay_active   (replay5_active),
     .mbist_rst_n     (core_sync_n),
-    .mbist_start     (mbist_start),
+    .mbist_request   (mbist_request),
     .mbist_select    (mbist_select),
     .mbist_done      (done5),
     .mbist_pass      (pass5),

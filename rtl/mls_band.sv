@@ -42,7 +42,7 @@ module mls_band #(
   output logic         replay_active,
 
   input  logic         mbist_rst_n,
-  input  logic         mbist_start,
+  input  logic         mbist_request,
   input  logic         mbist_select,
   output logic         mbist_done,
   output logic [3:0]   mbist_pass,
@@ -293,7 +293,7 @@ module mls_band #(
     .clk       (clk),
     .rst_n     (mbist_local_rst_n),
     .scan_en   (scan_en),
-    .start     (mbist_start),
+    .start     (mbist_request),
     .select    (mbist_select),
     .active    (mbist_active),
     .ce        (mbist_ce),

@@ -13,6 +13,7 @@ module mls_tap (
   output logic         tap_tdo,
   output logic         mbist_select,
   output logic         mbist_start,
+  output logic         mbist_request,
   input  logic         mbist_done,
   input  logic [7:0]   mbist_pass,
   input  logic [511:0] mbist_signature
@@ -145,28 +146,37 @@ module mls_tap (
 
   // Start stays set until done has been seen low and then high again, so the
   // core sees exactly one rising edge per request.
+  //
+  // The core receives start and select as one request level, formed here.
+  // One Update-DR can move start and select in opposite directions, and two
+  // separately synchronized bits could then meet in clk as a request that was
+  // never written.
   logic         start_seen;
   logic [511:0] dr;
 
   always_ff @(posedge tck or negedge clear_n) begin
     if (!clear_n) begin
-      mbist_select <= 1'b0;
-      mbist_start  <= 1'b0;
-      start_seen   <= 1'b0;
+      mbist_select  <= 1'b0;
+      mbist_start   <= 1'b0;
+      mbist_request <= 1'b0;
+      start_seen    <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
-      mbist_select <= 1'b0;
-      mbist_start  <= 1'b0;
-      start_seen   <= 1'b0;
+      mbist_select  <= 1'b0;
+      mbist_start   <= 1'b0;
+      mbist_request <= 1'b0;
+      start_seen    <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_MBIST_CTRL) begin
-      mbist_select <= dr[1];
-      mbist_start  <= dr[0];
-      start_seen   <= 1'b0;
+      mbist_select  <= dr[1];
+      mbist_start   <= dr[0];
+      mbist_request <= dr[1] & dr[0];
+      start_seen    <= 1'b0;
     end else if (mbist_start) begin
       if (!done_sync) begin
         start_seen <= 1'b1;
       end else if (start_seen) begin
-        mbist_start <= 1'b0;
-        start_seen  <= 1'b0;
+        mbist_start   <= 1'b0;
+        mbist_request <= 1'b0;
+        start_seen    <= 1'b0;
       end
     end
   end

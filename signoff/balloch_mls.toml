@@ -208,13 +208,13 @@ reason = "TAP reset into clk, so that a TAP reset also drops the MBIST select"
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-to     = ["u_tap.ir", "u_tap.mbist_select", "u_tap.mbist_start", "u_tap.start_seen", "u_tap.state", "u_tap.tap_tdo"]
+to     = ["u_tap.ir", "u_tap.mbist_request", "u_tap.mbist_select", "u_tap.mbist_start", "u_tap.start_seen", "u_tap.state", "u_tap.tap_tdo"]
 reason = "the TAP clears asynchronously from trst_n as IEEE 1149.1 requires, and tap_tms is held at 1 while trst_n rises, so every cleared flop's next value equals its clear value and the release is safe at any tck edge"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tap.mbist_select", "u_tap.mbist_start"]
-reason = "MBIST select and start are levels from the TAP, synchronized into clk by two flops"
+from   = ["u_tap.mbist_select", "u_tap.mbist_request"]
+reason = "MBIST select and request are levels from the TAP, synchronized into clk by two flops; request is start and select formed in tck and is never set while select is clear, so each Update-DR moves the engines' launch condition, request and select together, in one direction only, whichever bit arrives first"
 
 [[crossing]]
 scheme = "synchroniser"

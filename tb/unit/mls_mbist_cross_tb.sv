@@ -43,26 +43,27 @@ module mls_mbist_cross_tb;
   // +order=select_first delays bit 1 of u_sync_control by one clk period,
   // +order=select_last delays select (bit 0), and +order=together neither.
   string order;
-  bit    start_delayed;
+  bit    request_delayed;
   bit    select_delayed;
 
   logic tap_start;
+  logic tap_request;
   logic tap_select;
-  logic start_late  = 1'b0;
-  logic select_late = 1'b0;
-  logic start_path;
+  logic request_late = 1'b0;
+  logic select_late  = 1'b0;
+  logic request_path;
   logic select_path;
 
-  always @(tap_start) begin
-    start_late <= #(period_ns) tap_start;
+  always @(tap_request) begin
+    request_late <= #(period_ns) tap_request;
   end
 
   always @(tap_select) begin
     select_late <= #(period_ns) tap_select;
   end
 
-  assign start_path  = start_delayed  ? start_late  : tap_start;
-  assign select_path = select_delayed ? select_late : tap_select;
+  assign request_path = request_delayed ? request_late : tap_request;
+  assign select_path  = select_delayed  ? select_late  : tap_select;
 
   // ===========================================================================
   // TAP, crossing and one engine
@@ -79,7 +80,7 @@ module mls_mbist_cross_tb;
   logic         tap_enable;
   logic [1:0]   control_sync;
   logic         mbist_select;
-  logic         mbist_start;
+  logic         mbist_request;
   logic         mbist_local_rst_n;
   logic         done_all;
   logic         done;
@@ -98,6 +99,7 @@ module mls_mbist_cross_tb;
     .tap_tdo         (tap_tdo),
     .mbist_select    (tap_select),
     .mbist_start     (tap_start),
+    .mbist_request   (tap_request),
     .mbist_done      (done_all),
     .mbist_pass      ({pass, pass}),
     .mbist_signature ({signature, signature})
@@ -131,17 +133,17 @@ module mls_mbist_cross_tb;
     .WIDTH (2)
   ) u_sync_control (
     .clk (clk),
-    .d   ({start_path, select_path}),
+    .d   ({request_path, select_path}),
     .q   (control_sync)
   );
 
   always_ff @(posedge clk) begin
     if (!core_sync_n) begin
-      mbist_select <= 1'b0;
-      mbist_start  <= 1'b0;
+      mbist_select  <= 1'b0;
+      mbist_request <= 1'b0;
     end else begin
-      mbist_select <= control_sync[0] & tap_enable & ~test_mode;
-      mbist_start  <= control_sync[1] & tap_enable & ~test_mode;
+      mbist_select  <= control_sync[0] & tap_enable & ~test_mode;
+      mbist_request <= control_sync[1] & tap_enable & ~test_mode;
     end
   end
 
@@ -169,7 +171,7 @@ module mls_mbist_cross_tb;
     .clk       (clk),
     .rst_n     (mbist_local_rst_n),
     .scan_en   (1'b0),
-    .start     (mbist_start),
+    .start     (mbist_request),
     .select    (mbist_select),
     .active    (active),
     .ce        (ce),
@@ -387,8 +389,8 @@ module mls_mbist_cross_tb;
 
     void'($value$plusargs("order=%s", order));
     case (order)
-      "select_first": start_delayed  = 1'b1;
-      "select_last":  select_delayed = 1'b1;
+      "select_first": request_delayed = 1'b1;
+      "select_last":  select_delayed  = 1'b1;
       "together":     ;
       default: begin
         fail("+order must be select_first, select_last or together");
