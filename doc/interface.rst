@@ -258,8 +258,13 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Each waits in its source's holding register and is applied in the order above. A newer value
        of the same source replaces the waiting one.
    * - A jump during a replay
-     - The replay restarts from the oldest valid sample. Samples already fetched leave first, in
-       order, and the restart beat follows them.
+     - The replay restarts from the oldest valid sample, or from an older sample never fetched as in
+       the next row. Samples already fetched leave first, in order, and the restart beat follows
+       them.
+   * - A jump during a long output stall, with more than 1,024 samples never fetched
+     - The replay starts at the oldest sample never fetched, up to three samples older than the
+       oldest valid one, so every accepted sample leaves at least once. Samples already fetched
+       leave first, in order.
    * - MBIST start during traffic
      - The receive path is held in its core-reset state at once. A pending output beat is dropped,
        ``in*_tready`` and ``out*_tvalid`` are low until MBIST is deselected, and the ring pointers
@@ -364,7 +369,9 @@ data register through Shift-DR, and every scan returns to Run-Test/Idle.
 
 The TAP clears start by itself once it has seen done go low and then high, so a second run is
 launched by shifting 0b11 into MBIST_CTRL again. Clearing select (0b00 or 0b01), or asserting
-``trst_n``, stops a run in progress. Done then stays low and MBIST_STATUS reads 0.
+``trst_n``, stops a run in progress. Done then stays low and MBIST_STATUS reads 0. Only a shift of
+0b11 launches a run. Any other value keeps the result of a completed run until the next launch or
+core reset, and MBIST_STATUS and MBIST_SIG read it while start is clear (0b00 or 0b10).
 
 A core reset (``rst_n`` low) clears done and pass and loads the seed into every MISR within five
 ``clk`` cycles, but the reported done falls only at the second ``tck`` edge after that. A capture

@@ -803,8 +803,9 @@ Each band has one mls_ring. It keeps the last 1,024 accepted samples of both
 chains in four fakeram_256x64 macros and is the only path from the ingress to
 the derotators. In live operation every accepted sample is passed on a few
 cycles after acceptance. A replay pulse restarts the output at the oldest
-valid sample, which is marked as the restart beat, and the ring then reads at
-up to one sample per cycle until it has caught up with the live stream.
+valid sample, or at an older sample that was never fetched, which is marked
+as the restart beat, and the ring then reads at up to one sample per cycle
+until it has caught up with the live stream.
 
 8.1 Ports
 ---------
@@ -945,6 +946,12 @@ are the macro address and bit 10 is the wrap bit, so the word pointers are
    * - pending
      - 11
      - write_count less read_count, 0 to 1,027
+   * - unfetched
+     - 11
+     - samples never fetched, 0 to 1,027
+   * - frontier
+     - 11
+     - oldest sample never fetched, equal to write_count less unfetched
 
 All counters, the write buffer flag, the FIFO and the replay state are
 cleared by ``rst_n``. The integrator holds ``rst_n`` low during MBIST, so the
@@ -1001,17 +1008,25 @@ the output is not stalled.
 8.5 Replay
 ----------
 
-A replay pulse in cycle t sets read_count to the oldest valid sample,
-including a sample accepted in cycle t, and sets pending to fill. With the ring
-full the restart beat therefore carries the newest tag less 1,023. After a
-reset only samples accepted since then are replayed, min(1,024, accepted)
-samples in all. The first sample fetched after the pulse carries
-``rd_restart``.
+A replay pulse in cycle t sets read_count to the window start, including a
+sample accepted in cycle t, and sets pending to write_count less the window
+start. The window start is the oldest valid sample (oldest), unless the oldest
+sample never fetched (frontier) is older. That happens only while the output
+is stalled with more than 1,024 samples unfetched, and then the replay starts
+at frontier, so no accepted sample is skipped. With the ring full the restart
+beat therefore carries the newest tag less 1,023, or less 1,024 to 1,026 when
+one to three samples older than that were never fetched. After a reset only
+samples accepted since then are replayed, min(1,024, accepted) samples in all.
+The first sample fetched after the pulse carries ``rd_restart``.
+
+A sample counts as fetched once any fetch has taken it, so unfetched falls
+only when the read side fetches beyond every sample fetched before. Samples
+that a replay fetches a second time leave unfetched unchanged.
 
 A replay never discards a fetched sample. Beats already in the FIFO, and a
 fetch issued in cycle t, leave in their order ahead of the restart beat. At
 the ring output that is at most eight beats. A replay pulse during a replay
-restarts it from the oldest valid sample under the same rules. Pulses that
+restarts it from the window start under the same rules. Pulses that
 follow one another before the first sample is fetched give a single restart
 beat, at the window of the last pulse. A replay with nothing accepted since
 reset marks the next accepted sample as the restart beat.
@@ -1078,9 +1093,11 @@ these.
 
 In live operation the ring absorbs about 1,031 samples (1,027 stored and four
 in the FIFO), which is 3,222 cycles at 3.125 cycles per sample. At the start
-of a replay pending is already 1,024, so only the FIFO's free entries and the
-write buffer and packer remain. A longer stall costs throughput only, and no
-sample is lost.
+of a replay pending is already 1,024 to 1,027, so at most the FIFO's free
+entries and the write buffer and packer remain. A longer stall costs
+throughput only, and no sample is lost, because a replay during the stall
+starts at the oldest sample never fetched whenever that sample is older than
+the oldest valid one.
 
 8.6 Reset and MBIST
 -------------------
@@ -1143,9 +1160,18 @@ read of the same bank, the packer and write buffer as read sources, the
 FIFO's room, backpressure on ``wr_ready``, and a core reset or the end of
 MBIST in any cycle.
 
+Both models restart a replay at the older of the oldest valid sample and the
+oldest sample never fetched. The ring counts the samples never fetched
+(unfetched) and keeps the oldest of them (frontier, write_count less
+unfetched). A fetch moves frontier only by the samples at or past it, and a
+fetch issued in the cycle of the pulse still belongs to the old sequence.
+When unfetched exceeds the 8 samples that the model keeps valid, a replay
+sets read_count to frontier and pending to unfetched. Otherwise it sets
+read_count to the oldest valid sample and pending to fill.
+
 ``make model`` installs rumur if it is missing, then generates, compiles and
 runs both models with two threads (``scripts/model.sh``). It is not part of
-``make ci``. A model that has not finished within 300 s counts as not run.
+``make ci``. A model that has not finished within 900 s counts as not run.
 
 8.8.1 Model size
 ~~~~~~~~~~~~~~~~
@@ -1194,26 +1220,33 @@ packer after its word has moved on, also stops the run.
 
 1. A beat that is not a restart beat carries the tag after that of the
    previous beat, so no sample is lost, repeated or reordered.
-2. A restart beat carries the window start of the replay whose pulse set its
-   flag. That is the oldest valid sample when the pulse arrives, counting a
-   sample accepted in the same cycle.
+2. A restart beat carries the older of two samples. One is the window start
+   of the replay whose pulse set its flag, the oldest valid sample when the
+   pulse arrives, counting a sample accepted in the same cycle. The other is
+   the oldest accepted sample that has not left yet. Every sample fetched
+   before the pulse leaves ahead of the restart beat, so this is the oldest
+   sample that the ring had not fetched when the pulse arrived.
 3. A restart beat never lies past the oldest accepted sample that has not
    left yet. Every accepted sample therefore leaves at least once, ahead of
-   the restart beat or inside the replay.
+   the restart beat or inside the replay. A restart beat at a window start
+   newer than that sample is reported as a skip.
 4. After a replay pulse, at most two beats per FIFO entry leave ahead of the
    restart beat.
 5. No beat comes from a word written before the last core reset or MBIST run.
 6. Every counter stays in its range. pending equals write_count less
    read_count, and fill and write_count agree with the samples accepted since
    reset. ``ring_pipeline`` also checks that oldest equals write_count less
-   fill.
+   fill. Both models check that frontier equals write_count less unfetched
+   and that unfetched never exceeds pending, so the read side never passes a
+   sample that was never fetched.
 7. A completed word never finds the write buffer full, and in
    ``ring_messages`` read data never finds the FIFO full.
 8. From every reachable state, a state can be reached in which every accepted
-   sample and every replay has been delivered. In ``ring_pipeline``,
-   ``wr_ready`` must then be high and ``replay_active`` low. This liveness
-   property is how the models show that nothing deadlocks. rumur's own check
-   for states that cannot make progress is also on.
+   sample has left at least once and every replay has been delivered. In
+   ``ring_pipeline``, ``wr_ready`` must then be high and ``replay_active``
+   low. This liveness property is how the models show that nothing
+   deadlocks. rumur's own check for states that cannot make progress is also
+   on.
 
 8.8.3 Decisions
 ~~~~~~~~~~~~~~~
@@ -1222,8 +1255,7 @@ The specification leaves the points below open, and the models settle them
 as follows.
 
 1. A macro word holds only the tag of its sample0, and sample1 is taken as
-   one higher. Tags are counted modulo 16, twice the capacity, so that a word
-   from the previous lap never carries the expected tag.
+   one higher. Tags are counted modulo 16, twice the capacity.
 2. The specification does not say how a restart beat that answers several
    merged pulses is told apart from two restart beats with the same window.
    The models carry the number of the pulse that set the restart flag through
@@ -1249,13 +1281,21 @@ as follows.
    stale until they are written again.
 7. At most two replays wait for their restart beat at one time, and a third
    pulse before either restart beat has left is not explored.
+8. The output check keeps the age of each waiting window, the number of
+   accepted samples that have not left and the number of beats still to be
+   sent again as exact counts, not as tags. A restart entry can wait in the
+   FIFO while 16 newer samples are accepted, when a second replay on a
+   stalled output lets the ring take more, and its tag then equals that of
+   a newer sample. A version that compared ages taken from tags reported a
+   skip that did not happen. With tags counted modulo 32, ``ring_messages``
+   passed 94 million states and 5.5 GB of memory before it was stopped.
 
 8.8.4 Results
 ~~~~~~~~~~~~~
 
 The figures below come from one run of ``make model`` on the models of
-commit f9aeb4d, with rumur v2025.02.02 and two threads (logs in
-``build/model``).
+commit fc9156a, with rumur v2025.02.02 and two threads (logs in
+``build/model``). The peak memory of ``ring_messages`` was 2.9 GB.
 
 .. list-table::
    :header-rows: 1
@@ -1266,39 +1306,47 @@ commit f9aeb4d, with rumur v2025.02.02 and two threads (logs in
      - Time
      - Result
    * - ring_messages
-     - 15,996,927
-     - 64,561,805
-     - 157 s
+     - 49,734,355
+     - 201,998,811
+     - 313 s
      - no error
    * - ring_pipeline
-     - 2,227,208
-     - 9,197,638
-     - 56 s
+     - 6,085,737
+     - 25,833,399
+     - 81 s
      - no error
 
 Neither model found a counterexample. At this size the checks of section
 8.8.2 hold for every order of messages and for every input sequence allowed
 by section 8.8.3. That includes a replay at every cycle offset of the writes,
 replay pulses in consecutive cycles, output stalls of any length, and a reset
-in any cycle. mls_ring was therefore not changed, and no bench case was added
-for the models.
+in any cycle.
 
-Two further runs of ``scripts/model.sh`` on the same commit changed one
-constant of ``ring_pipeline`` with a sed script. With a sample accepted in
-every cycle allowed (SPACING 1), it found no error in 931,856 states and 37 s,
-so at this size the ring's rules do not depend on the spacing of
-``wr_valid``. With three waiting replays (REPLAYS 3), it had searched about
-18.65 million states without an error when the liveness proof began, and that
-proof was still running at the 300 s limit. Two waiting replays are kept, and
-the third is counted as not checked.
+A replay that always restarts at the oldest valid sample fails check 3 in
+both models within a second. ``ring_messages`` fails after 67,444 states.
+Nine samples are accepted and none is fetched, and the restart beat then
+carries sample 1, so sample 0 never leaves. ``ring_pipeline`` fails after
+157,232 states. A first replay restarts at sample 0 and its restart beat
+waits in the FIFO while the stalled output lets samples 1 to 9 arrive
+unfetched. A second pulse then restarts at sample 2, the oldest valid one,
+and sample 1 never leaves. The bench run ``replay_stall`` repeats both
+sequences on the block.
+
+With a sample accepted in every cycle allowed (SPACING 1), ``ring_pipeline``
+found no error in 2,516,232 states and 49 s, so at this size the ring's rules
+do not depend on the spacing of ``wr_valid``. Three waiting replays (REPLAYS
+3) were last tried on the models of commit f9aeb4d, where the liveness proof
+was still running at the limit of 300 s after about 18.65 million states
+without an error. Two waiting replays are kept, and the third is counted as
+not checked.
 
 8.8.5 Damaged models
 ~~~~~~~~~~~~~~~~~~~~
 
-``make model-case`` breaks one rule in each model with a sed script from
+``make model-case`` breaks one rule at a time with a sed script from
 ``tests/cases`` and requires the model check to fail with status 1. With two
 threads the first error found, and so its message, can differ from run to
-run. The table gives the result of one run on commit f9aeb4d.
+run. The table gives the result of one run on commit fc9156a.
 
 .. list-table::
    :header-rows: 1
@@ -1309,21 +1357,26 @@ run. The table gives the result of one run on commit f9aeb4d.
    * - buffered word waits one sample late, from pending 10 instead of 9 (11
        instead of 10 while the packer holds a sample), ``model_overwrite.sed``
      - ring_messages
-     - fails after 75,435 states, pending written out of its range
+     - fails after 80,941 states, pending written out of its range
    * - buffered word waits from pending 10 instead of 9 with the packer empty,
        ``model_replay_priority.sed``
      - ring_pipeline
-     - fails after 69,048 states, restart beat does not start the replay window
+     - fails after 140,767 states, restart beat does not start the replay window
+   * - replay always restarts at the oldest valid sample,
+       ``model_replay_skip.sed``
+     - ring_pipeline
+     - fails after 84,863 states, the read side passes a sample that was never
+       fetched
 
-In every trace of these runs the completed word of samples 8 and 9 replaces
-word 0 while its sample 1 is still unfetched. In the ``ring_pipeline`` trace
+In the first two traces the completed word of samples 8 and 9 replaces word
+0 while its sample 1 is still unfetched. In the ``ring_pipeline`` trace
 sample 1 starts a replay on a full ring, and the restart beat carries tag 9,
-the newest sample (finding R1 of the design review). In the ``ring_messages``
-trace sample 1 is held back by a stalled output, and pending passes 11, more
-unfetched samples than the ring may hold (finding R3). A run of ``make
-model-case`` on commit becb77d stopped at other errors caused by the same
-overwritten word, a restart beat outside its window in ``ring_messages`` and
-a beat out of order in ``ring_pipeline``.
+the newest sample (finding R1 of the design review). In the
+``ring_messages`` trace sample 1 is held back after a replay, and pending
+passes 11, more unfetched samples than the ring may hold (finding R3). In the
+third trace a first replay's restart entry waits in the FIFO while the ring
+fills, and a second pulse, with sample 9 accepted in its cycle, moves the
+read side to sample 2 while sample 1 was never fetched.
 
 8.8.6 Limits
 ~~~~~~~~~~~~
@@ -1581,7 +1634,8 @@ passed to ``accept`` before ``replay`` is called.
    * - replay()
      - one replay pulse, records the window start written less min(1,024, written)
    * - oldest_tag()
-     - tag the next restart beat must carry
+     - tag the next restart beat must carry, the older of the window start and
+       the oldest sample that has not left
    * - check(tag, restart)
      - one beat leaving, returns an empty string when it is correct
    * - drained()
@@ -1589,7 +1643,9 @@ passed to ``accept`` before ``replay`` is called.
        replays without a restart beat
 
 A beat is correct when it is the next sample of the current sequence, or,
-when restart is set, the window start of a pending replay. Pending replays
+when restart is set, the older of a pending replay's window start and the
+oldest sample that has not left. A restart beat past that sample is an error,
+as is a sample that has not left when the output is drained. Pending replays
 before the matched one were overtaken and are dropped. A beat of the current
 sequence beyond slack_beats after a replay is an error.
 
@@ -1966,7 +2022,7 @@ Port           Dir    Width  Meaning
 clk            in     1      core clock
 rst_n          in     1      plain synchronized core reset (not the MBIST hold)
 scan_en        in     1      test enable of the clock gates
-start          in     1      start request, from the TAP through a synchronizer
+start          in     1      request, the TAP's start and select formed in tck, synchronized
 select         in     1      synchronized MBIST select level
 active         out    1      macro pins owned by MBIST (to ``mls_ring`` ``mbist_active``)
 ce, we         out    4      macro chip enable and write enable, index m = 2*chain + bank
@@ -1988,6 +2044,12 @@ first edge at which both are sampled high after either was low. ``start`` can
 therefore be the synchronized TAP level or a one-cycle pulse, and ``start``
 and ``select`` may arrive in different cycles. ``start`` alone never launches
 a run.
+
+At the top level ``start`` is the TAP's request level, which is set only
+together with select (section 15.2.3). A request whose synchronized copy
+arrives before select waits for it, and select arriving alone finds no
+request, so the launch does not depend on which of the two bits reaches clk
+first.
 
 Launch clears ``done``, the fail flags and the read pipeline and resets the
 sequencer. A new rising edge of ``start & select`` during a run restarts the
@@ -2109,9 +2171,10 @@ stuck bit.
 15.2.1 Ports
 ~~~~~~~~~~~~
 
-The TAP ports are listed below. ``mbist_select`` and ``mbist_start`` are tck
+The TAP ports are listed below. ``mbist_select`` and ``mbist_request`` are tck
 flop outputs and must be synchronized into clk (``mls_sync``) and ignored
-while the clk copy of ``trst_n`` is low. ``mbist_done`` is the AND of the two
+while the clk copy of ``trst_n`` is low. ``mbist_start`` is not used outside
+the TAP. ``mbist_done`` is the AND of the two
 engines' ``done``, registered in clk (``done_all``) and cleared by the
 synchronized ``rst_n`` as the engines are. It rises one clk cycle after both
 engines' ``done`` and is synchronized into tck inside the TAP. The register
@@ -2129,7 +2192,8 @@ tap_tms          in     1      sampled on rising tck
 tap_tdi          in     1      sampled on rising tck
 tap_tdo          out    1      changes on falling tck, 0 outside Shift-DR and Shift-IR
 mbist_select     out    1      MBIST select level (tck)
-mbist_start      out    1      MBIST start level (tck)
+mbist_start      out    1      MBIST start level (tck), as read back by MBIST_CTRL
+mbist_request    out    1      start and select together (tck), the engines' launch request
 mbist_done       in     1      both engines done (clk flop, synchronized inside)
 mbist_pass       in     8      band 6 macros 0 to 3 at [3:0], band 5 at [7:4]
 mbist_signature  in     512    band 6 at [255:0], band 5 at [511:256], 64 bits per macro
@@ -2182,10 +2246,18 @@ bits can be any mix of the old and the new values.
 An Update-DR of MBIST_CTRL loads both bits from the shift register, so writing
 0b11 sets select and start in one scan. Start is then held high until the TAP
 has seen the synchronized done low and afterwards high, and is cleared in the
-next tck cycle. The next Update-DR of MBIST_CTRL also overwrites it. Because
-start is a single flop that rises once per request, the engines see one rising
-edge of ``start & select`` and perform exactly one run. Writing start again
-while it is still high does not start another run. Writing 0 to select ends
+next tck cycle. The next Update-DR of MBIST_CTRL also overwrites it.
+
+The core does not receive start itself. A request flop holds start and
+select together. It is loaded with both bits at the same Update-DR and cleared
+with start, and it is synchronized into clk beside select. Because the request
+is never set while select is clear, an Update-DR moves request and select in
+one direction only (both up, both down, or one of them alone), so the engines
+see one rising edge of ``request & select`` per request whichever bit reaches
+clk first, and perform exactly one run. Writing start without select, or
+clearing select after a completed run, launches nothing and leaves that run's
+result in place. Writing start again while it is still high does not start
+another run. Writing 0 to select ends
 the MBIST session, which releases the core from its hold and stops a run in
 progress. A run that completes normally is read as follows:
 
