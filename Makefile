@@ -79,6 +79,11 @@ export CAP_MARGIN_PCT  := 10
 # change that its edits bring; at 10 ps it would take several hundred
 # endpoints.
 export ECO_HOLD_MARGIN_PS := 3
+# A hold endpoint that the swaps leave under the margin gets a buffer only
+# below this slack. The ECO's detailed route of new cells did not converge on
+# run r26's layout (runs/r26_clean_signoff.rst), so endpoints that already
+# meet hold keep their slack rather than take a new cell.
+export ECO_HOLD_BUFFER_PS := 0
 
 # Routing
 export LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
@@ -224,7 +229,7 @@ $(ECO_PARASITICS): $(OUT)/stamp.route_parasitics
 	$(TIMED) $(OPENROAD) -log $(LOGS)/7_named_spef.log flow/route_spef.tcl
 
 $(OUT)/stamp.eco: $(OUT)/7_named.odb $(ECO_PARASITICS) FORCE
-	$(call stamp,flow/common.tcl flow/clock_groups.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_fill.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_named.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ROUTE_THREADS)
+	$(call stamp,flow/common.tcl flow/clock_groups.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_fill.tcl constraints/shift.sdc constraints/common.sdc $(OUT)/7_named.odb $(ECO_PARASITICS),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER_PS ROUTE_THREADS)
 
 ECO_ENV      := LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=background_thread:true THREADS=$(ROUTE_THREADS)
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)

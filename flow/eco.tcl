@@ -38,6 +38,7 @@ unset_case_analysis [get_ports scan_en]
 # wires. Clock slew is judged at TT (60 ps), which this session does not
 # load: 57 ps at the slow corner is about 50 ps at TT on these leaves.
 set hold_margin  $::env(ECO_HOLD_MARGIN_PS)
+set buffer_below $::env(ECO_HOLD_BUFFER_PS)
 set slew_limit   310
 set leaf_limit   57
 set leaf_reach   30
@@ -190,6 +191,146 @@ dict for {name iterms} $slew_nets {
   }
 }
 note "$swaps drivers swapped, [dict size $slew_nets] nets left for a buffer"
+
+# ------------------------------------------------------------------------------
+# Hold swaps
+# ------------------------------------------------------------------------------
+
+# A hold miss is met in place where it can be, by swapping a cell of its
+# path for the same cell of the slower threshold voltage, which like the slew
+# swaps changes no shape. The data cells are tried first, from the endpoint
+# back, then the leaf buffer of the launching clock. A data cell's swap stays
+# only if every path through it keeps 20 ps of setup slack at the slow corner
+# under the mission clocks. This session times the shift constraints, whose
+# clocks have 10 ns periods against 1 ns for clk and for the crossings
+# between aclk and clk, so those paths must keep 9,020 ps; aclk's own paths
+# and the port budgets differ by less, which makes the bound stricter for
+# them. A leaf buffer also delays what its registers capture, so its swap
+# stays only if the endpoint gains, no pin of the leaf's registers falls
+# below the hold margin or the setup bound unless it gains, and the leaf's
+# slew stays within the clock leaves' limit.
+proc slower_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> base]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${base}L]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
+      || [routed_shapes $twin] ne [routed_shapes $master]} {
+    return NULL
+  }
+  return $twin
+}
+
+# Signal pins of the registers on a clock leaf, none if the net drives
+# anything but registers
+proc leaf_register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      return {}
+    }
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other ne $iterm && $other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} {
+        lappend pins [sta::find_pin [$other getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc slack_of {pin property} {
+  set value [get_property $pin $property]
+  expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : 1e9}
+}
+
+set mode_gap    9000
+set setup_floor [expr {$mode_gap + 20}]
+set hold_swaps  0
+for {set round 1} {$round <= 4} {incr round} {
+  set progress 0
+  foreach pin $hold_ends {
+    if {[hold_slack $pin] >= $hold_margin} {
+      continue
+    }
+    set path_end [lindex [sta::find_timing_paths -to $pin -path_delay min -corner fast \
+                            -group_path_count 1 -endpoint_path_count 1] 0]
+    foreach path_pin [[$path_end path] pins] {
+      if {[$path_pin is_top_level_port] || [get_property $path_pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$path_pin instance]]
+      set master [$inst getMaster]
+      set net [[$inst findITerm [get_property $path_pin lib_pin_name]] getNet]
+      if {[$master isSequential] || $net eq "NULL"} {
+        continue
+      }
+      set twin [slower_twin $master]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set clock [expr {[$net getSigType] eq "CLOCK"}]
+      if {$clock} {
+        set pins [leaf_register_pins $net]
+        if {![llength $pins]} {
+          continue
+        }
+        set end_before [hold_slack $pin]
+        set before [lmap register_pin $pins {list [slack_of $register_pin slack_min] [slack_of $register_pin slack_max]}]
+      }
+      replace_cell [$inst getName] [$twin getName]
+      if {$clock} {
+        set setup 1e9
+        set keep [expr {[hold_slack $pin] > $end_before + 0.5}]
+        foreach register_pin $pins values $before {
+          lassign $values hold_before setup_before
+          set hold [slack_of $register_pin slack_min]
+          set setup [expr {min($setup, [slack_of $register_pin slack_max])}]
+          if {($hold < $hold_margin && $hold < $hold_before)
+              || ([slack_of $register_pin slack_max] < $setup_floor && [slack_of $register_pin slack_max] < $setup_before)} {
+            set keep 0
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [get_property [sta::find_pin [$iterm getName]] slew_max] > $leaf_limit} {
+            set keep 0
+          }
+        }
+      } else {
+        set setup [get_property $path_pin slack_max]
+        set keep [expr {$setup >= $setup_floor}]
+      }
+      if {!$keep} {
+        replace_cell [$inst getName] [$master getName]
+        continue
+      }
+      incr hold_swaps
+      set progress 1
+      note "hold swap: [$inst getName] [$master getName] -> [$twin getName], [get_full_name $pin]\
+        [format %.1f [hold_slack $pin]] ps, setup through it [format %.1f [expr {$setup - $mode_gap}]] ps"
+      if {[hold_slack $pin] >= $hold_margin} {
+        break
+      }
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+
+# Sign-off's slack of every miss is read again, as the swaps changed it.
+foreach pin [dict keys $exact] {
+  dict set exact $pin [hold_slack $pin]
+}
+set short_ends [lmap pin $hold_ends {expr {[hold_slack $pin] < $hold_margin ? $pin : [continue]}}]
+set hold_ends  [lmap pin $short_ends {expr {[hold_slack $pin] < $buffer_below ? $pin : [continue]}}]
+note "$hold_swaps cells swapped for hold, [llength $short_ends] hold endpoints still under $hold_margin ps,\
+  [llength $hold_ends] of them under $buffer_below ps and left for a buffer"
 
 # ------------------------------------------------------------------------------
 # Clock leaves to split
