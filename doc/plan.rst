@@ -2798,25 +2798,25 @@ requirements. The remaining difference is not padded or cut, so the planned size
 about 120,000 cells after synthesis. The locked ceiling of the sign-off configuration is 96,000
 cells, of which the synthesized netlist may hold 1.5 times.
 
-The table gives the cells by module of the frozen RTL at W = 32, from the synthesis stage's
-report of commit 441b355, which synthesizes each module once with the hierarchy kept. Scan flops
-are not yet swapped in. The flattened netlist that the flow carries on holds 117,843 cells,
-because flattening shares logic across the module boundaries.
+The table gives the cells by module of the RTL at W = 32, from the synthesis stage's report of
+run r26, which synthesizes each module once with the hierarchy kept. Scan flops are not yet
+swapped in. The flattened netlist that the flow carries on holds 118,167 cells, because
+flattening shares logic across the module boundaries.
 
 ==========================  =========  =======  ==========
 Module                      Instances    Cells  Area (um2)
 ==========================  =========  =======  ==========
-mls_derotator                       4   29,428     4,135.9
-mls_detector                        4   28,812     4,280.0
-mls_halfband                       14   18,334     2,742.8
-mls_ddc                             4    9,634     1,300.7
+mls_derotator                       4   29,636     4,160.0
+mls_detector                        4   29,004     4,320.0
+mls_halfband                       14   18,308     2,738.2
+mls_ddc                             4    9,771     1,311.0
 mls_cordic_vec                      2    6,190       722.1
-mls_tracker                         1    4,541       618.9
-mls_ring                            2    4,160       712.7
+mls_ring                            2    4,592       767.2
+mls_tracker                         1    4,570       622.2
 mls_mbist                           2    3,532       551.4
-mls_regs                            1    3,354       433.0
+mls_regs                            1    3,341       432.2
 mls_tracker_mac                     1    3,253       425.6
-mls_tap                             1    2,152       279.7
+mls_tap                             1    2,160       280.6
 mls_band                            2    1,763       238.8
 mls_tracker_divider                 1    1,546       212.7
 mls_band_out                        2    1,138       162.3
@@ -2826,7 +2826,7 @@ mls_clock_gate                    153      153        40.1
 mls_sram                            8       24     5,504.8
 mls_reset_sync                      3       15         2.4
 mls_sync                            2       12         2.0
-total                                  118,750    22,458.6
+total                                  119,717    22,586.3
 ==========================  =========  =======  ==========
 
 Layout adds the clock tree, the hold and slew repair, the scan muxes of the TAP and the tap
