@@ -74,14 +74,18 @@ proc hold_slack {pin} {
 # Slacks are kept by pin, as the timer's names and the database's differ in
 # their escapes.
 set exact [dict create]
-foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max $hold_margin] {
-  if {![[$path pin] is_top_level_port]} {
-    dict set exact [$path pin] [sta::time_sta_ui [$path slack]]
+foreach corner {fast slow} {
+  foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![[$path pin] is_top_level_port]
+        && (![dict exists $exact [$path pin]] || $slack < [dict get $exact [$path pin]])} {
+      dict set exact [$path pin] $slack
+    }
   }
 }
 set hold_ends [dict keys $exact]
-note "[llength $hold_ends] hold endpoints under $hold_margin ps at the fast corner"
+note "[llength $hold_ends] hold endpoints under $hold_margin ps at the fast or the slow corner"
 
 # Load pins over the slew limit, by net. Only cell pins are taken; an
 # output port's slew follows its budget load.
@@ -162,7 +166,7 @@ proc worst_slew {iterms} {
 }
 
 # Each swap is kept only if every path through the swapped cell keeps the
-# hold margin at the fast corner; the swap makes those paths faster.
+# hold margin at both corners; the swap makes those paths faster.
 set swaps 0
 dict for {name iterms} $slew_nets {
   set inst [[[$block findNet $name] getFirstOutput] getInst]
@@ -175,7 +179,7 @@ dict for {name iterms} $slew_nets {
   replace_cell [$inst getName] [$twin getName]
   set hold 1e9
   foreach path [sta::find_timing_paths -through [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] \
-                  -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1] {
+                  -path_delay min -group_path_count 1 -endpoint_path_count 1] {
     set hold [expr {min($hold, [sta::time_sta_ui [$path slack]])}]
   }
   set worst [worst_slew $iterms]
@@ -258,7 +262,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[hold_slack $pin] >= $hold_margin} {
       continue
     }
-    set path_end [lindex [sta::find_timing_paths -to $pin -path_delay min -corner fast \
+    set path_end [lindex [sta::find_timing_paths -to $pin -path_delay min \
                             -group_path_count 1 -endpoint_path_count 1] 0]
     foreach path_pin [[$path_end path] pins] {
       if {[$path_pin is_top_level_port] || [get_property $path_pin direction] ne "output"} {
