@@ -35,7 +35,10 @@ same flow from an empty build folder, in two invocations in one folder, the firs
 stopped at global route; it ended SIGNOFF PASS with a final DEF byte-identical to r22's. Runs
 r24 and r25 are ``make signoff`` with the ECO's hold margin raised to 8 ps on a copy of r23's
 build folder, so that the ECO places, routes and fills 32 hold buffers; r24 stopped in its fill
-and r25 reached the GDS.
+and r25 reached the GDS. Run r26 is a clean ``make final`` and ``make signoff`` of the RTL with
+the mended ring replay and MBIST request crossing. Its ECO round did not route its hold buffers,
+and the round's in-place swaps that replaced them were judged by two sign-off runs, the first of
+which missed hold at SS by 0.2 ps; the row gives the second.
 
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================
 Run    Window W          Stage reached      WNS (ps)    TNS (ps)     Hold    Overflow  DRC    Area (um2)  Record
@@ -70,4 +73,5 @@ r22    32                GDS, ECO           +2.4        0            +4.9    0  
 r23    32                GDS, ECO           +2.4        0            +4.9    0         0      19,412      r23_clean_signoff.rst
 r24    32                ECO fill, stopped                                                                r24_eco_route.rst
 r25    32                GDS, ECO route     +1.0        0            +5.6    0         0      19,412      r24_eco_route.rst
+r26    32                GDS, ECO swaps     +39.3       0            +0.1    0         0      19,475      r26_clean_signoff.rst
 =====  ================  =================  ==========  ===========  ======  ========  =====  ==========  ==============================

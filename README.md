@@ -14,99 +14,88 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ![Floorplan by unit](doc/layout.png)
 
-The picture is the placement of run r22's final layout (`make picture`, scripts/layout_picture.py),
+The picture is the placement of run r26's final layout (`make picture`, scripts/layout_picture.py),
 480.6 by 96.1 um, north up. Registers are coloured by unit, the other cells are grey, the eight
 SRAM macros are dark grey, and the ticks on the edges are the signal pins: sample inputs on the
 north edge, outputs and estimates on the south edge, and AXI, TAP and scan on the west edge.
 
 ## Results
 
-The table compares the targets with run r23 (runs/r23_clean_signoff.rst): `make signoff` of
-commit 0db1242 on a fresh clone with empty build and home folders, run in two invocations in one
-folder (the first, of commit 71f92a1, stopped at global route; the commits between them change
-the README and runs/ only). It ran every stage from synthesis to the GDS, the ECO round included,
-and its final DEF and netlist are byte-identical to those of run r22 (runs/r22_eco_signoff.rst),
-on which the hand-off and release runs were made. "r23 sign-off" is `signoff run
-signoff/balloch_mls.toml -j 12 --record` on that layout in all four modes at SS, TT and FF, which
-ended SIGNOFF PASS with 28 checks passed and left runs/signoff.csv unchanged. Rows marked
-"listed" have a row in `signoff/pending`.
+The table compares the targets with run r26 (runs/r26_clean_signoff.rst): `make final` and then
+`make signoff` on a fresh clone with empty build and home folders, of the RTL with the mended ring
+replay and MBIST request crossing. Its RTL, constraints, flow and sign-off configuration are those
+of commit d0a03b0. The stages up to the detailed route ran once; the ECO round and the final stage
+ran again as the ECO's hold repair changed (below). "r26 sign-off" is `signoff run
+signoff/balloch_mls.toml -j 12 --record` on the final layout in all four modes at SS, TT and FF,
+which ended SIGNOFF PASS with 28 checks passed and wrote runs/signoff.csv. Rows marked "listed"
+have a row in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +2.4 ps at SS (`in6_tvalid` to `u_band6.skid_ready`), +135.2 ps at TT, +209.0 ps at FF | r23 sign-off |
-| Hold, every mode, SS/TT/FF, extracted | >= 0 | met; worst +4.9 ps at FF, +12.4 ps at TT, +16.5 ps at SS | r23 sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst data slew 311.3 ps at SS at the `est6_sfo[14]` buffer (limit 320 ps), capacitance 14.1 of 23.0 fF; neither Liberty nor the SDC limits fanout | r23 sign-off |
-| Clock slew at TT | <= 60 ps | met; worst 46.9 ps of 25,453 clock pins | r23 sign-off |
-| Clock skew at the port registers | <= 50 ps from the mean | met; clk 20.7 ps at SS, 21.8 ps at TT, 25.3 ps at FF | r23 sign-off |
-| Static IR drop per rail | <= 2.4% at the workload's power | met; 1.38% on the worse rail, 100 source points a rail under the bumps' pads | r23 sign-off |
-| Power in the peak window | | 87.7 mW, SRAM estimate included; test modes estimated in the integration notes | r23 sign-off |
-| Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 603,624 um of wire | r23 sign-off |
-| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r23 sign-off |
-| Global route overflow | 0 | 0 (19.08% of resources used) | r23 |
-| Detailed route | 0 violations | 0 after 8 passes; 2 h 15 min at 12 threads, 43.1 GB peak, no swap space | r23 |
-| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r23 sign-off bench |
-| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r23 sign-off bench |
-| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r23 sign-off bench |
-| Update latency, tracker idle | <= 16 cycles | 11 cycles | r23 sign-off bench |
-| RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% and 98.3% | r23 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 19 of 20 control caught by the top bench alone (2 survivors named in the sign-off log) | r23 sign-off |
-| Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 59.8% final (fill left out) | r23 sign-off |
-| Size | about 48,000 cells | 117,835 cells after synthesis (W = 32), 139,247 placed (listed) | r23 sign-off |
-| Four-state simulation after reset | no unknown control output | pass on the RTL and on the synthesized netlist; the damaged case fails | r23, `make four-state four-state-case` |
-| Ring replay protocol, Murphi | no error, no deadlock | both models complete without error at 4 words and 2 FIFO entries | `make model` on f9aeb4d |
-| Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.05%, every link as defined; 230 port registers, worst 2.67 um | r23, `make check-final` |
-| Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r23, `make scan-shift scan-shift-case` |
-| Hand-off views read back in a chip wrapper | within the stated allowance | pass in every mode and corner; at most 0.95 of the allowance (40.2 of 42.2 ps, hold of `scan_in[22]` at SS) | r22, `make handoff` |
+| Setup, every mode, SS/TT/FF, extracted | >= 0 | met; worst +39.3 ps at SS (`u_band5.g_chain_detect[0].u_detector.corr_im[14]` to `corr_q[20]`), +183.9 ps at TT, +251.0 ps at FF | r26 sign-off |
+| Hold, every mode, SS/TT/FF, extracted | >= 0 | met; worst +0.1 ps at FF, +4.0 ps at TT, +3.5 ps at SS, all on the scan input of `u_band5.skid_tail` | r26 sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst data slew 292.5 ps at SS at `output2944/A` (limit 320 ps), capacitance 10.0 of 23.0 fF; neither Liberty nor the SDC limits fanout | r26 sign-off |
+| Clock slew at TT | <= 60 ps | met; worst 32.1 ps of 25,496 clock pins | r26 sign-off |
+| Clock skew at the port registers | <= 50 ps from the mean | met; clk 17.9 ps at SS, 20.5 ps at TT, 22.7 ps at FF | r26 sign-off |
+| Static IR drop per rail | <= 2.4% at the workload's power | met; 1.30% on the worse rail (VSS), 100 source points a rail under the bumps' pads | r26 sign-off |
+| Power in the peak window | | 88.5 mW, SRAM estimate included; test modes estimated in the integration notes (run r22) | r26 sign-off |
+| Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 610,189 um of wire | r26 sign-off |
+| Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r26 sign-off |
+| Global route overflow | 0 | 0 | r26 |
+| Detailed route | 0 violations | 0 after 9 passes; 47 min at 12 threads, 43.2 GB peak, no swap space | r26 |
+| 6 GHz input capacity | >= 320 Msps | 333.5 Msps | r26 sign-off bench |
+| 5 GHz input capacity | >= 160 Msps | 166.8 Msps | r26 sign-off bench |
+| Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r26 sign-off bench |
+| Update latency, tracker idle | <= 16 cycles | 11 cycles | r26 sign-off bench |
+| RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% of lines | r26 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 18 of 20 control caught by the top bench alone (survivors named in the sign-off log) | r26 sign-off |
+| Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 60.1% final (fill left out) | r26 sign-off |
+| Size | about 48,000 cells | 118,159 cells after synthesis (W = 32), 140,593 placed (listed) | r26 sign-off |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and on the synthesized netlist; the damaged case fails | r26, `make four-state four-state-case` |
+| Ring replay protocol, Murphi | no error, no deadlock, no accepted sample skipped | both models complete without error at 4 words and 2 FIFO entries (ring_messages 49,734,355 states in 313 s, ring_pipeline 6,085,737 in 81 s); each damaged rule fails | `make model model-case` on the models of commit c3774bb |
+| Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.07%, every link as defined; 230 port registers, worst 2.67 um | r26, `make check-final` |
+| Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r26, `make scan-shift scan-shift-case` |
+| Hand-off views read back in a chip wrapper | within the stated allowance | not run on r26; on r22's layout, pass in every mode and corner, at most 0.95 of the allowance | r22, `make handoff` |
 
 ## Status
 
-The block is signed off. Run r23, a clean `make signoff` from empty build and home folders,
-ended SIGNOFF PASS with 28 checks passed, and the suite's own checks ended 8 passed, 0 failed.
-Its final DEF and netlist are byte-identical to those of run r22, on whose build the release run,
-`signoff run signoff/balloch_mls.toml --release`, ended SIGNOFF PASS with 29 checks passed, the
-record among them. Release 1.0 is the tag `v1.0`, on the commit that adds its record
-(runs/release_1.0.rst). Its RTL, constraints, flow and sign-off configuration equal those of
-commit 499d66c, which r22 built and signed off. From 499d66c to r23's commit, the ECO round reads
-the project's own extraction (commit 7ad5ab2, whose SPEF equals sign-off's except for its date
-line), the own checks run beside sign-off, two faults of the hand-off's Makefile rule and report
-collection are fixed (commit 790030f), the bench's `mbist` run gained a check (below), and
-documents changed. After r23, commit 49cc4e5 writes the clock report's rows in a fixed order, and
-commits 9cf41b0 to f265be8 change the ECO round's steps for misses that need new cells, which r23's
-layout does not have at the flow's hold margin; the round's path without new cells is unchanged,
-and `make signoff` of the later commits from an empty build folder was not run.
+The block is signed off at commit d0a03b0. Run r26, `make final` and `make signoff` from empty
+build and home folders, ended SIGNOFF PASS with 28 checks passed, and the suite's own checks
+ended 8 passed, 0 failed. Its RTL carries two mends made after release 1.0, each named with its failing test in
+its commit: a replay during a long output stall now starts at the oldest sample never fetched when
+that sample is older than the oldest valid one (specification, section 8.5; bench run
+`replay_stall` and the Murphi models' check that no accepted sample is skipped), and the TAP now
+sends the MBIST engines one request level, start and select formed in tck, so the order in which
+the crossing's two bits reach clk no longer launches a run (specification, section 15.2.3; unit
+bench `mls_mbist_cross_tb`). Release 1.0 (tag `v1.0`, runs/release_1.0.rst) and the hand-off
+views were made on run r22's layout, of the RTL before both mends, and were not remade for r26.
 
-Since the release, commit 9b9b460 added a check to the bench's `mbist` run: a capture of the
-signatures in the tck cycle of a core reset must read the seed in every macro. It catches the
-surviving mutant of the MBIST seed load, so r23's sign-off catches 29 of 30 mutants and 19 of 20
-in control logic, and its gate simulation passes with it. The two other survivors are argued
-unobservable at the ports in the specification, section 20.4. A side-by-side simulation of each
-unit with and without its mutant, outside the repository, found no difference where the output is
-read; no proof settles them.
+On r26's routed database the ECO round could not place and route hold buffers: its detailed
+route stopped on DRT-1231 at a scan-enable pin that no edit touched, in every attempt, and the
+first ended with 39 violations. The round now meets hold by swapping cells of the short paths,
+and the launching clock's leaf buffer, for their LVT twins, which changes no shape, and places a
+buffer only for an endpoint still under 0 ps. On r26 that left no endpoint for a buffer.
 
 Still open or thin:
 
-- The ECO's steps for a miss that a swap cannot fix (buffers, local placement, an incremental
-  detailed route and fill) reached a routed database in runs r24 and r25 (runs/r24_eco_route.rst),
-  with 32 hold buffers on r23's layout at a hold margin of 8 ps: 0 violations after four passes in
-  39 minutes, peak 42.7 GB. Two faults stood in the way, both of OpenROAD 26Q2 and both worked
-  round in the flow, not fixed: the router reads a routed clock net back without its segments'
-  rules and held its tapers at the pins to the tree's doubled spacing (683 of 700 violations in
-  the third attempt), so the nets that keep their wires route without their rule; and after the
-  ECO's edits the database's table of instance names breaks as cells are added (the fill looped in
-  r24), so the fill reads the routed layout from DEF into a new database. Which edit breaks the
-  table was not found. r25's layout ended SIGNOFF PASS with 28 checks, at +1.0 ps setup at SS and
-  +5.6 ps hold at FF; it is not the release's, since the flow's hold margin of 3 ps needs no new
-  cell on r23's layout.
-- Setup at SS is met by 2.4 ps, hold at FF by 4.9 ps, and the worst data slew has 8.7 ps of room.
-- The block has 117,835 cells after synthesis against about 48,000 planned (listed), and the
-  router peaked at 43.1 GB of the machine's 47.2 GB.
-- The hand-off views and the release run were made on r22's build, not on r23's; the two layouts
-  are the same DEF.
+- Hold is met by +0.1 ps at FF (+3.5 ps at SS), on the scan input of `u_band5.skid_tail`. The
+  ECO's swaps left nine endpoints between 0 and 3 ps, and the buffer steps that would raise them
+  did not route on this layout (runs/r26_clean_signoff.rst). Setup has +39.3 ps at SS.
+- The ECO's buffer, placement and detailed-route steps routed to 0 violations on r23's layout in
+  run r25 (runs/r24_eco_route.rst), with two faults of OpenROAD 26Q2 worked round in the flow: the
+  router reads a routed clock net back without its segments' rules, so the nets that keep their
+  wires route without their rule, and after the ECO's edits the database's table of instance names
+  breaks as cells are added, so the fill reads the routed layout from DEF into a new database. On
+  r26's layout the same steps stopped on DRT-1231, whose cause in the router was not found.
+- The hand-off views, the release and the integration notes' figures are r22's.
+- The block has 118,159 cells after synthesis against about 48,000 planned (listed), and the
+  router peaked at 43.2 GB of the machine's 47.2 GB.
 
 RTL freeze was declared at commit 3a36348. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit; commit 441b355 names the failing
-four-state check. The outline is fixed at a die of 480.600 by 96.120 um and a core of 478.440 by
-93.960 um (specification, sections 17.1 and 21).
+four-state check, and commits c3774bb and a86679e name the failing ring and MBIST crossing tests.
+The outline is fixed at a die of 480.600 by 96.120 um and a core of 478.440 by 93.960 um
+(specification, sections 17.1 and 21).
 
 ## Use
 
@@ -138,11 +127,15 @@ are counted as failed without running. Single stages are
 and `final`, each redone only when the content of its inputs or settings changed. The ECO round
 times the routed database with an extraction made with sign-off's rules and via resistances
 (flow/route_spef.tcl, 89 s on r22's database, whose SPEF it reproduces but for the date line), and
-fixes a slew miss first by swapping the driver for its SLVT twin of the same footprint. A miss that
-needs new cells is fixed with buffers in three sessions: edits and local placement (flow/eco.tcl),
-the detailed route of the changed nets (flow/eco_route.tcl) and the fill of the cleared rows
-(flow/eco_fill.tcl). With the flow's hold margin of 3 ps r23's layout has no such miss; run r25
-gives the round's times at 8 ps.
+fixes a slew miss first by swapping the driver for its SLVT twin of the same footprint. A hold
+endpoint under the round's 3 ps margin at SS or FF is raised by swapping SLVT cells of its path,
+and then the launching clock's leaf buffer, for their LVT twins, which changes no shape. An
+endpoint still under 0 ps after that (`ECO_HOLD_BUFFER_PS`), and a slew miss that the swap cannot
+fix, get buffers in three sessions: edits and local placement (flow/eco.tcl), the detailed route of
+the changed nets (flow/eco_route.tcl) and the fill of the cleared rows (flow/eco_fill.tcl). On
+r26's layout the swaps left no endpoint for a buffer; run r25 gives the buffer steps' times on
+r23's layout. Run r26 took 1 h 20 min from an empty build folder to the routed database (detailed
+route 47 min at 12 threads), and its second sign-off 28 minutes.
 
     make model
 
