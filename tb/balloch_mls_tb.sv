@@ -2206,10 +2206,51 @@ module balloch_mls_tb;
     // a full run afterwards
     mbist_run(-1, 0, 1'b0);
     jump_after_samples(300);
+
+    // start written again during a run
+    mbist_rewrite();
+    jump_after_samples(300);
     mbist_start_alone();
     drain_and_compare();
     compare_counters();
     mbist_core_reset();
+  endtask
+
+  // A second 0b11 while start is still high must not relaunch the engines,
+  // so done has to arrive one run after the first write, not after the second.
+  task automatic mbist_rewrite();
+    logic [7:0]   pass;
+    logic [511:0] signatures;
+    realtime      launch;
+    realtime      elapsed;
+    realtime      run_ns;
+
+    run_ns = mls_model_mbist::RUN_CYCLES * period_ns;
+    mbist_control(1'b1, 1'b1);
+    launch = $realtime;
+    clocks(3000);
+    mbist_control(1'b1, 1'b1);
+    mbist_wait(pass);
+    elapsed = $realtime - launch;
+    $display("MBIST done seen %0.3f us after launch, start rewritten at 3 us", elapsed / 1000.0);
+    if (elapsed < run_ns || elapsed > run_ns + 1000.0) begin
+      fail($sformatf("MBIST done seen %0.3f us after launch, run takes %0.3f us", elapsed / 1000.0,
+                     run_ns / 1000.0));
+    end
+
+    // result of the first run
+    u_tap.load_ir(IR_MBIST_SIG);
+    u_tap.scan_dr('0, 512, signatures);
+    mbist_control(1'b0, 1'b0);
+    if (pass !== 8'hFF) begin
+      fail($sformatf("MBIST pass %b after start rewritten", pass));
+    end
+    for (int m = 0; m < 8; m++) begin
+      if (signatures[64*m +: 64] !== good_signature) begin
+        fail($sformatf("MBIST signature of macro %0d is %h after start rewritten, model %h", m,
+                       signatures[64*m +: 64], good_signature));
+      end
+    end
   endtask
 
   // Start without select launches nothing, so the status of the last run
