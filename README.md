@@ -61,8 +61,8 @@ have a row in `signoff/pending`.
 
 The block is signed off at commit d0a03b0. Run r26, `make final` and `make signoff` from empty
 build and home folders, ended SIGNOFF PASS with 28 checks passed, and the suite's own checks
-ended 8 passed, 0 failed. Its RTL carries two mends made after release 1.0, each named with its failing test in
-its commit: a replay during a long output stall now starts at the oldest sample never fetched when
+ended 8 passed, 0 failed. Its RTL carries two mends made after release 1.0, each named with its
+failing test in its commit: a replay during a long output stall now starts at the oldest sample never fetched when
 that sample is older than the oldest valid one (specification, section 8.5; bench run
 `replay_stall` and the Murphi models' check that no accepted sample is skipped), and the TAP now
 sends the MBIST engines one request level, start and select formed in tck, so the order in which
