@@ -2095,16 +2095,16 @@ module balloch_mls_tb;
     end
   endtask
 
-  task automatic mbist_wait(output logic [7:0] pass);
+  task automatic mbist_wait(output logic [7:0] pass, input realtime limit_ns = 20000.0);
     logic [511:0] bits_out;
     realtime      start;
     start = $realtime;
     u_tap.load_ir(IR_MBIST_STATUS);
     do begin
       u_tap.scan_dr('0, 9, bits_out);
-    end while (bits_out[0] !== 1'b1 && $realtime - start < 20000.0);
+    end while (bits_out[0] !== 1'b1 && $realtime - start < limit_ns);
     if (bits_out[0] !== 1'b1) begin
-      fail("MBIST done not reached");
+      fail($sformatf("MBIST done not reached within %0.3f us", limit_ns / 1000.0));
     end
     pass = bits_out[8:1];
   endtask
@@ -2207,8 +2207,10 @@ module balloch_mls_tb;
     mbist_run(-1, 0, 1'b0);
     jump_after_samples(300);
 
-    // start written again during a run
+    // start written again during a run, then once more after done
     mbist_rewrite();
+    mbist_relaunch();
+    mbist_control(1'b0, 1'b0);
     jump_after_samples(300);
     mbist_start_alone();
     drain_and_compare();
@@ -2241,13 +2243,40 @@ module balloch_mls_tb;
     // result of the first run
     u_tap.load_ir(IR_MBIST_SIG);
     u_tap.scan_dr('0, 512, signatures);
-    mbist_control(1'b0, 1'b0);
     if (pass !== 8'hFF) begin
       fail($sformatf("MBIST pass %b after start rewritten", pass));
     end
     for (int m = 0; m < 8; m++) begin
       if (signatures[64*m +: 64] !== good_signature) begin
         fail($sformatf("MBIST signature of macro %0d is %h after start rewritten, model %h", m,
+                       signatures[64*m +: 64], good_signature));
+      end
+    end
+  endtask
+
+  // Called right after a completed run, with 0b11 still in MBIST_CTRL. The
+  // TAP clears start by itself at done, so 0b11 alone must launch a new run
+  // without 0b00 written in between.
+  task automatic mbist_relaunch();
+    logic [7:0]   pass;
+    logic [511:0] signatures;
+    realtime      launch;
+    realtime      limit_ns;
+
+    limit_ns = mls_model_mbist::RUN_CYCLES * period_ns + 1000.0;
+    mbist_control(1'b1, 1'b1);
+    launch = $realtime;
+    mbist_wait(pass, limit_ns);
+    $display("MBIST second run done seen %0.3f us after 0b11", ($realtime - launch) / 1000.0);
+
+    u_tap.load_ir(IR_MBIST_SIG);
+    u_tap.scan_dr('0, 512, signatures);
+    if (pass !== 8'hFF) begin
+      fail($sformatf("MBIST pass %b in a run launched by 0b11 alone", pass));
+    end
+    for (int m = 0; m < 8; m++) begin
+      if (signatures[64*m +: 64] !== good_signature) begin
+        fail($sformatf("MBIST signature of macro %0d is %h in a run launched by 0b11 alone, model %h", m,
                        signatures[64*m +: 64], good_signature));
       end
     end
