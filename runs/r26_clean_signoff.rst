@@ -102,8 +102,15 @@ It wrote its 19 figures into ``runs/signoff.csv``. The bench's 12 runs passed, `
 among them, and so did the unit benches, ``mls_mbist_cross_tb`` among them. Coverage is 100% of
 1,717 lines and 851 branches. The mutant check caught 29 of 30 mutants and 18 of 20 in control
 logic. The survivors are the half-band accumulator bit and the detector's ``step == LAST_STEP``
-of specification section 20.4, and mutant 94, the condition of ``!done_sync`` inverted in the
-logic of the TAP's new ``mbist_request``, which clears the request during the run.
+of specification section 20.4, and mutant 94, in which ``mbist_start`` is inverted as the
+condition around ``if (!done_sync)`` in the logic of the TAP's new ``mbist_request``, so that the
+request is never cleared after a run. After r26, commit cc8de8f added to the bench's ``mbist``
+run a second shift of 0b11 during a run, which must not restart it, and commit f322342 a shift of
+0b11 right after a completed run, which must launch a second run (interface, section 6.2). The
+first did not catch the mutant; the second does. ``signoff run --only
+lock,design,bench,coverage,mutants`` of f322342 passed all five groups, with 29 of 30 mutants and
+19 of 20 in control logic caught, the survivors being the two of section 20.4. The full sign-off
+was not run again for these bench changes, which touch no file of the layout.
 
 =====================  ===================================  ===================================
 Figure                 r26                                  r23

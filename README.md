@@ -27,8 +27,10 @@ replay and MBIST request crossing. Its RTL, constraints, flow and sign-off confi
 of commit d0a03b0. The stages up to the detailed route ran once; the ECO round and the final stage
 ran again as the ECO's hold repair changed (below). "r26 sign-off" is `signoff run
 signoff/balloch_mls.toml -j 12 --record` on the final layout in all four modes at SS, TT and FF,
-which ended SIGNOFF PASS with 28 checks passed and wrote runs/signoff.csv. Rows marked "listed"
-have a row in `signoff/pending`.
+which ended SIGNOFF PASS with 28 checks passed and wrote runs/signoff.csv. After r26, commits
+cc8de8f and f322342 added two checks to the bench's `mbist` run for a mutant of the TAP's new
+request that r26's sign-off left alive; `signoff run --only lock,design,bench,coverage,mutants` of
+f322342 passed all five groups. Rows marked "listed" have a row in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +50,7 @@ have a row in `signoff/pending`.
 | Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r26 sign-off bench |
 | Update latency, tracker idle | <= 16 cycles | 11 cycles | r26 sign-off bench |
 | RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% of lines | r26 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 18 of 20 control caught by the top bench alone (survivors named in the sign-off log) | r26 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 19 of 20 control caught by the top bench alone, the two survivors argued in specification section 20.4 (r26's sign-off, with the bench before commit cc8de8f, caught 18 of 20) | `signoff run --only lock,design,bench,coverage,mutants` on commit f322342 |
 | Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 60.1% final (fill left out) | r26 sign-off |
 | Size | about 48,000 cells | 118,159 cells after synthesis (W = 32), 140,593 placed (listed) | r26 sign-off |
 | Four-state simulation after reset | no unknown control output | pass on the RTL and on the synthesized netlist; the damaged case fails | r26, `make four-state four-state-case` |
