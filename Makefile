@@ -346,14 +346,19 @@ model:
 
 # The message model must fail when the buffered word waits one sample too
 # late, and the pipeline model when the write to the oldest word can win over
-# the first read of a replay, or when a replay restarts at the oldest valid
-# sample while older ones were never fetched. Status 2, a run that could not
-# be made, does not count.
+# the first read of a replay. Both must fail when a replay restarts at the
+# oldest valid sample while older ones were never fetched, also with the
+# bound on unfetched samples taken out, which leaves the skip to the output
+# check. Status 2, a run that could not be made, does not count.
+MODEL_CASES := model_overwrite:ring_messages model_replay_priority:ring_pipeline \
+               model_replay_skip:ring_messages model_replay_skip:ring_pipeline \
+               model_replay_skip_output:ring_messages model_replay_skip_output:ring_pipeline
+
 model-case:
 	@command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
-	@for pair in model_overwrite:ring_messages model_replay_priority:ring_pipeline model_replay_skip:ring_pipeline; do \
+	@for pair in $(MODEL_CASES); do \
 	  damage=tests/cases/$${pair%%:*}.sed; \
-	  bash scripts/model.sh -d $$damage build/model_case/$${pair%%:*} $${pair##*:}; \
+	  bash scripts/model.sh -d $$damage build/model_case/$${pair%%:*}.$${pair##*:} $${pair##*:}; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ]; then \
 	    echo "model $${pair##*:} failed on $$damage, as it must"; \

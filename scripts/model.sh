@@ -50,7 +50,7 @@ if [[ -n "$damage" ]]; then
 fi
 
 # A run past this many seconds is cut off and counts as not made
-limit=900
+limit=300
 threads=2
 
 rm -rf "$work"

@@ -72,6 +72,101 @@ var
   ahead          : beats_t;
 
 -- =============================================================================
+-- Rotation
+-- =============================================================================
+
+-- Every rule compares tags and pulse numbers only with each other, STALE
+-- aside. A state with every tag moved by an even amount (write_word and the
+-- macros by half as much), or every pulse number moved by one, therefore
+-- behaves exactly as the original. Each state is stored with the oldest valid
+-- sample at tag 0 or 1 and first_pulse at 0, so one state stands for up to 16.
+-- A new rule that tests a tag or pulse against a fixed value breaks this.
+procedure rotate();
+var
+  shift       : count_t;
+  words       : word_t;
+  turn        : pulse_t;
+  old_macro   : array [0..WORDS - 1] of data_t;
+  old_windows : array [pulse_t] of span_t;
+begin
+  shift := (COUNTS - ((write_count + COUNTS - fill) % COUNTS) / 2 * 2) % COUNTS;
+  words := shift / 2;
+  turn  := (REPLAYS - first_pulse) % REPLAYS;
+
+  -- tags
+  if shift != 0 then
+    if !isundefined(sample_tag) then
+      sample_tag := (sample_tag + shift) % COUNTS;
+    end;
+    if !isundefined(word_tag) then
+      word_tag := (word_tag + shift) % COUNTS;
+    end;
+    if !isundefined(packer_tag) then
+      packer_tag := (packer_tag + shift) % COUNTS;
+    end;
+    if beat.full & beat.tag != STALE then
+      beat.tag := (beat.tag + shift) % COUNTS;
+    end;
+    for slot : slot_t do
+      if slot < read_words & read_data[slot].tag != STALE then
+        read_data[slot].tag := (read_data[slot].tag + shift) % COUNTS;
+      end;
+      if (slot + ENTRIES - head) % ENTRIES < queue_count & entry[slot].tag != STALE then
+        entry[slot].tag := (entry[slot].tag + shift) % COUNTS;
+      end;
+    end;
+
+    old_macro := macro;
+    for word : 0..WORDS - 1 do
+      if old_macro[word] = STALE then
+        macro[(word + words) % WORDS] := STALE;
+      else
+        macro[(word + words) % WORDS] := (old_macro[word] + shift) % COUNTS;
+      end;
+    end;
+
+    write_count := (write_count + shift) % COUNTS;
+    read_count  := (read_count + shift) % COUNTS;
+    frontier    := (frontier + shift) % COUNTS;
+    write_word  := (write_word + words) % (2 * WORDS);
+    next_tag    := (next_tag + shift) % COUNTS;
+    accepted    := (accepted + shift) % COUNTS;
+    expect      := (expect + shift) % COUNTS;
+  end;
+
+  -- pulse numbers
+  if turn != 0 then
+    if replay_full then
+      replay_pulse := (replay_pulse + turn) % REPLAYS;
+    end;
+    if !isundefined(restart_pulse) then
+      restart_pulse := (restart_pulse + turn) % REPLAYS;
+    end;
+    if beat.full & beat.restart then
+      beat.pulse := (beat.pulse + turn) % REPLAYS;
+    end;
+    for slot : slot_t do
+      if slot < read_words & read_data[slot].restart then
+        read_data[slot].pulse := (read_data[slot].pulse + turn) % REPLAYS;
+      end;
+      if (slot + ENTRIES - head) % ENTRIES < queue_count & entry[slot].restart then
+        entry[slot].pulse := (entry[slot].pulse + turn) % REPLAYS;
+      end;
+    end;
+
+    old_windows := window_ages;
+    for pulse : pulse_t do
+      if isundefined(old_windows[pulse]) then
+        undefine window_ages[(pulse + turn) % REPLAYS];
+      else
+        window_ages[(pulse + turn) % REPLAYS] := old_windows[pulse];
+      end;
+    end;
+    first_pulse := 0;
+  end;
+end;
+
+-- =============================================================================
 -- Reset
 -- =============================================================================
 
@@ -172,6 +267,7 @@ begin
     fill := fill + 1;
   end;
   count_accept();
+  rotate();
 end;
 
 -- =============================================================================
@@ -360,6 +456,7 @@ begin
   undefine beat.half;
   undefine beat.restart;
   undefine beat.pulse;
+  rotate();
 end;
 
 -- =============================================================================
@@ -368,6 +465,9 @@ end;
 
 invariant "counts agree with the pointers and the accepted samples"
   counts_agree(write_count, read_count, pending, fill);
+
+invariant "every state is stored at its own rotation"
+  (write_count + COUNTS - fill) % COUNTS < 2 & first_pulse = 0;
 
 invariant "frontier is write_count less unfetched"
   frontier = (write_count + COUNTS - unfetched) % COUNTS;
