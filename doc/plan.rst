@@ -1171,7 +1171,7 @@ read_count to the oldest valid sample and pending to fill.
 
 ``make model`` installs rumur if it is missing, then generates, compiles and
 runs both models with two threads (``scripts/model.sh``). It is not part of
-``make ci``. A model that has not finished within 900 s counts as not run.
+``make ci``. A model that has not finished within 300 s counts as not run.
 
 8.8.1 Model size
 ~~~~~~~~~~~~~~~~
@@ -1211,6 +1211,22 @@ The table compares the sizes of the models with those of the block.
 
 The buffered word waits one sample longer while the packer holds a sample.
 
+``ring_messages`` stores one state for each class of rotations. Its rules
+compare tags and pulse numbers only with each other, and a tag otherwise
+only with the stale mark. Moving every tag by an even amount (write_word and
+the macro words by half as much), or every pulse number by one, therefore
+gives a state that behaves exactly like the original. The model keeps only
+the rotation in which the oldest valid sample has tag 0 or 1 and the oldest
+waiting pulse has number 0, which divides the state count by up to 16.
+
+This reduction leaves out no behaviour and no check. Its only cost is in the
+error traces, whose tags count from the oldest valid sample rounded down to
+an even number. From the tenth sample after a reset on, every tag in a trace
+drops by two at each second sample accepted, and the pulse numbers change
+when a restart beat leaves. A rule that compared a tag or a pulse number
+with a fixed value would break the reduction. ``ring_pipeline`` is stored
+without it.
+
 8.8.2 Checks
 ~~~~~~~~~~~~
 
@@ -1238,7 +1254,8 @@ packer after its word has moved on, also stops the run.
    reset. ``ring_pipeline`` also checks that oldest equals write_count less
    fill. Both models check that frontier equals write_count less unfetched
    and that unfetched never exceeds pending, so the read side never passes a
-   sample that was never fetched.
+   sample that was never fetched. ``ring_messages`` also checks that every
+   state is stored in its own rotation (section 8.8.1).
 7. A completed word never finds the write buffer full, and in
    ``ring_messages`` read data never finds the FIFO full.
 8. From every reachable state, a state can be reached in which every accepted
@@ -1260,10 +1277,9 @@ as follows.
    merged pulses is told apart from two restart beats with the same window.
    The models carry the number of the pulse that set the restart flag through
    the read stage and the FIFO, for the check alone. Replays still waiting
-   ahead of the answered one count as overtaken. A first version that matched
-   the oldest waiting replay instead reported an error for three pulses in
-   consecutive cycles, although the ring gave the single restart beat that
-   section 8.5 asks for.
+   ahead of the answered one count as overtaken, so pulses in consecutive
+   cycles may be answered by the single restart beat that section 8.5 asks
+   for.
 3. In ``ring_messages`` the window is taken when the ring takes the replay
    request, and old beats are counted from then, because fetches go on while
    the request waits on its link.
@@ -1286,16 +1302,16 @@ as follows.
    sent again as exact counts, not as tags. A restart entry can wait in the
    FIFO while 16 newer samples are accepted, when a second replay on a
    stalled output lets the ring take more, and its tag then equals that of
-   a newer sample. A version that compared ages taken from tags reported a
-   skip that did not happen. With tags counted modulo 32, ``ring_messages``
-   passed 94 million states and 5.5 GB of memory before it was stopped.
+   a newer sample. Ages taken from tags would then report a skip that did
+   not happen.
 
 8.8.4 Results
 ~~~~~~~~~~~~~
 
 The figures below come from one run of ``make model`` on the models of
-commit fc9156a, with rumur v2025.02.02 and two threads (logs in
-``build/model``). The peak memory of ``ring_messages`` was 2.9 GB.
+commit c1774fd, with rumur v2025.02.02 and two threads (logs in
+``build/model``). The run's peak memory was 0.31 GB. The states of
+``ring_messages`` are classes of rotations (section 8.8.1).
 
 .. list-table::
    :header-rows: 1
@@ -1306,14 +1322,14 @@ commit fc9156a, with rumur v2025.02.02 and two threads (logs in
      - Time
      - Result
    * - ring_messages
-     - 49,734,355
-     - 201,998,811
-     - 313 s
+     - 3,375,931
+     - 13,860,295
+     - 17 s
      - no error
    * - ring_pipeline
      - 6,085,737
      - 25,833,399
-     - 81 s
+     - 84 s
      - no error
 
 Neither model found a counterexample. At this size the checks of section
@@ -1322,31 +1338,30 @@ by section 8.8.3. That includes a replay at every cycle offset of the writes,
 replay pulses in consecutive cycles, output stalls of any length, and a reset
 in any cycle.
 
-A replay that always restarts at the oldest valid sample fails check 3 in
-both models within a second. ``ring_messages`` fails after 67,444 states.
-Nine samples are accepted and none is fetched, and the restart beat then
-carries sample 1, so sample 0 never leaves. ``ring_pipeline`` fails after
-157,232 states. A first replay restarts at sample 0 and its restart beat
-waits in the FIFO while the stalled output lets samples 1 to 9 arrive
-unfetched. A second pulse then restarts at sample 2, the oldest valid one,
-and sample 1 never leaves. The bench run ``replay_stall`` repeats both
-sequences on the block.
+A replay that always restarts at the oldest valid sample fails check 6 in
+both models, because the read side passes a sample that was never fetched.
+With that part of check 6 taken out, check 3 finds the skip in both models
+within a second. In ``ring_messages`` nine samples are accepted and none is
+fetched, and the restart beat then carries sample 1, so sample 0 never
+leaves. In ``ring_pipeline`` a first replay restarts at sample 0 and its
+restart beat waits in the FIFO while the stalled output lets samples 1 to 9
+arrive unfetched. A second pulse then restarts at sample 2, the oldest valid
+one, and sample 1 never leaves. The bench run ``replay_stall`` repeats both
+sequences on the block. Section 8.8.5 gives the states of these runs.
 
 With a sample accepted in every cycle allowed (SPACING 1), ``ring_pipeline``
-found no error in 2,516,232 states and 49 s, so at this size the ring's rules
-do not depend on the spacing of ``wr_valid``. Three waiting replays (REPLAYS
-3) were last tried on the models of commit f9aeb4d, where the liveness proof
-was still running at the limit of 300 s after about 18.65 million states
-without an error. Two waiting replays are kept, and the third is counted as
-not checked.
+found no error in 2,516,232 states and 50 s, so at this size the ring's rules
+do not depend on the spacing of ``wr_valid``.
 
 8.8.5 Damaged models
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make model-case`` breaks one rule at a time with a sed script from
-``tests/cases`` and requires the model check to fail with status 1. With two
+``tests/cases`` and requires the model check to fail with status 1.
+``model_replay_skip_output.sed`` also takes out the bound of check 6 on
+unfetched samples, so that check 3 alone must find the skip. With two
 threads the first error found, and so its message, can differ from run to
-run. The table gives the result of one run on commit fc9156a.
+run. The table gives the result of one run on commit c1774fd.
 
 .. list-table::
    :header-rows: 1
@@ -1357,26 +1372,40 @@ run. The table gives the result of one run on commit fc9156a.
    * - buffered word waits one sample late, from pending 10 instead of 9 (11
        instead of 10 while the packer holds a sample), ``model_overwrite.sed``
      - ring_messages
-     - fails after 80,941 states, pending written out of its range
+     - fails after 39,657 states, beat out of order
    * - buffered word waits from pending 10 instead of 9 with the packer empty,
        ``model_replay_priority.sed``
      - ring_pipeline
-     - fails after 140,767 states, restart beat does not start the replay window
+     - fails after 131,455 states, restart beat does not start the replay window
    * - replay always restarts at the oldest valid sample,
        ``model_replay_skip.sed``
-     - ring_pipeline
-     - fails after 84,863 states, the read side passes a sample that was never
+     - ring_messages
+     - fails after 13,196 states, the read side passes a sample that was never
        fetched
+   * - the same, ``model_replay_skip.sed``
+     - ring_pipeline
+     - fails after 80,733 states, the read side passes a sample that was never
+       fetched
+   * - the same without the bound on unfetched samples,
+       ``model_replay_skip_output.sed``
+     - ring_messages
+     - fails after 42,186 states, restart beat skips an accepted sample that
+       never left
+   * - the same, ``model_replay_skip_output.sed``
+     - ring_pipeline
+     - fails after 145,669 states, restart beat skips an accepted sample that
+       never left
 
 In the first two traces the completed word of samples 8 and 9 replaces word
-0 while its sample 1 is still unfetched. In the ``ring_pipeline`` trace
-sample 1 starts a replay on a full ring, and the restart beat carries tag 9,
-the newest sample (finding R1 of the design review). In the
-``ring_messages`` trace sample 1 is held back after a replay, and pending
-passes 11, more unfetched samples than the ring may hold (finding R3). In the
-third trace a first replay's restart entry waits in the FIFO while the ring
-fills, and a second pulse, with sample 9 accepted in its cycle, moves the
-read side to sample 2 while sample 1 was never fetched.
+0 while its sample 1 is still unfetched. In the ``ring_messages`` trace the
+next fetch reads that word, and the beat after sample 0 carries sample 9. In
+the ``ring_pipeline`` trace sample 1 starts a replay on a full ring, and the
+restart beat carries sample 9, the newest (finding R1 of the design review).
+In both traces of ``model_replay_skip.sed`` a first replay's restart entry
+waits in the FIFO while samples 1 to 9 arrive unfetched. A second replay,
+taken as sample 9 is accepted, then moves the read side to sample 2 while
+sample 1 was never fetched. The traces of ``model_replay_skip_output.sed``
+are those of section 8.8.4.
 
 8.8.6 Limits
 ~~~~~~~~~~~~
@@ -1394,6 +1423,9 @@ The models leave out the following:
 - the exact cycle in which ``replay_active`` falls, of which only the fall
   itself is checked,
 - a third replay waiting for its restart beat.
+
+The rotation classes of ``ring_messages`` (section 8.8.1) add nothing to this
+list.
 
 9 Output stage (mls_band_out)
 =============================

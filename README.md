@@ -54,7 +54,7 @@ f322342 passed all five groups. Rows marked "listed" have a row in `signoff/pend
 | Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 60.1% final (fill left out) | r26 sign-off |
 | Size | about 48,000 cells | 118,159 cells after synthesis (W = 32), 140,593 placed (listed) | r26 sign-off |
 | Four-state simulation after reset | no unknown control output | pass on the RTL and on the synthesized netlist; the damaged case fails | r26, `make four-state four-state-case` |
-| Ring replay protocol, Murphi | no error, no deadlock, no accepted sample skipped | both models complete without error at 4 words and 2 FIFO entries (ring_messages 49,734,355 states in 313 s, ring_pipeline 6,085,737 in 81 s); each damaged rule fails | `make model model-case` on the models of commit c3774bb |
+| Ring replay protocol, Murphi | no error, no deadlock, no accepted sample skipped, each model within 300 s | both models complete without error at 4 words and 2 FIFO entries on two threads (ring_messages 3,375,931 states, one per rotation class, in 17 s; ring_pipeline 6,085,737 in 84 s); each of the six damaged runs fails | `make model model-case` on the models of commit c1774fd |
 | Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.07%, every link as defined; 230 port registers, worst 2.67 um | r26, `make check-final` |
 | Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r26, `make scan-shift scan-shift-case` |
 | Hand-off views read back in a chip wrapper | within the stated allowance | not run on r26; on r22's layout, pass in every mode and corner, at most 0.95 of the allowance | r22, `make handoff` |
