@@ -490,7 +490,8 @@ $(HANDOFF_STAMPS)/timing: $(HANDOFF_SPEF) FORCE
 	$(call stamp,$(HANDOFF_FINAL) $(HANDOFF_SPEF) flow/common.tcl flow/handoff_corner.tcl \
 	  flow/handoff_liberty.tcl flow/handoff_sdc.tcl $(SDC_FILES))
 
-$(HANDOFF)/lib/$(DESIGN).%.lib: $(HANDOFF_STAMPS)/timing | $(KIT_VIEWS) $(HANDOFF_KIT)
+# The model takes its input transitions from the block's timing in mode func.
+$(HANDOFF)/lib/$(DESIGN).%.lib: $(HANDOFF_STAMPS)/timing $(HANDOFF)/sdc/$(DESIGN).func.%.sdc | $(KIT_VIEWS) $(HANDOFF_KIT)
 	HANDOFF_CORNER=$* $(HANDOFF_RUN) flow/handoff_liberty.tcl
 
 # Each mode's chip SDC, written beside the block's port timing for the

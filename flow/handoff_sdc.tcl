@@ -136,3 +136,20 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
   puts $table [join [list $port $direction {*}$timing] \t]
 }
 close $table
+
+# ------------------------------------------------------------------------------
+# Input transitions
+# ------------------------------------------------------------------------------
+
+# The timing model is made without the port drivers, so it takes the
+# transition that each driver gives its input here (flow/handoff_liberty.tcl).
+file mkdir $views/slews
+set slews [open $views/slews/$design.$mode.$corner.tsv w]
+foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
+  set object [get_ports $port]
+  set values [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    format %.3f [get_property $object $property]
+  }]
+  puts $slews [join [list $port {*}$values] \t]
+}
+close $slews

@@ -42,9 +42,10 @@ modes="func shift capture mbist"
 kit=$(realpath "${KIT_LIBS:-build/kit}")
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 
-# Port transitions differ between the model, measured with ideal ones, and
-# the block, whose ports carry the driver of the budgets. On run r15's
-# database that moved the clock-to-output times by up to 5.8 ps at SS.
+# The chip's SDC drives each pin of the model with the port driver of the
+# budgets, which then sees the pin's lumped capacitance instead of the
+# block's extracted net. On run r26's database that made the clock-to-output
+# times of aclk up to 6.4 ps later on the wrapper than in the block at SS.
 export READBACK_MARGIN_PS=8
 
 # ------------------------------------------------------------------------------
