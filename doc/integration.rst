@@ -10,12 +10,12 @@ macros in a row across its middle, full scan and memory BIST through its own IEE
 runs its core at 1.0 GHz from ``clk``, its AXI4-Lite slave from ``aclk`` and its TAP from ``tck``.
 The ports and registers are given in the Balloch-MLS Interface.
 
-The figures below come from run r22, release 1.0, which signed off commit 499d66c: the layout
-of the clean run r20 (commit cff1749) with the net names of run r21 and the two threshold-voltage
-swaps of the ECO round. Its sign-off ran in every mode at SS, TT and FF and passed. "r22 sign-off"
-is that run's ``signoff run``, whose reports ``make reports`` collects, and the hand-off views
-were made by ``make handoff`` on its final database. Each table names the run and step that made
-it. Section 8 lists the estimates and what is left open.
+The figures below come from release 1.1, the layout of run r26: ``make final`` and ``make
+signoff`` of commit d0a03b0 from an empty build folder, with the 17 threshold-voltage swaps of
+its ECO round. Its sign-off ran in every mode at SS, TT and FF and passed. "r26 sign-off" is
+that run's ``signoff run``, whose reports ``make reports`` collects, and the hand-off views were
+made by ``make handoff`` of commit 5c06441 on its final database. Each table names the run and
+step that made it. Section 8 lists the estimates and what is left open.
 
 2 Clocks
 ========
@@ -40,30 +40,30 @@ Port       Period      Relation                                      Edge of the
 In shift mode all three clocks are driven by the tester at 10 ns, in phase.
 
 The insertion delay of each tree, from the clock port to the register clock pins, is given in the
-following table for r22 sign-off (extracted parasitics, mode func). The port budgets of section 4
+following table for r26 sign-off (extracted parasitics, mode func). The port budgets of section 4
 count from the mean.
 
 =========  ======  =========  ========  ========  ========
 Clock      Corner  Registers  Min ps    Mean ps   Max ps
 =========  ======  =========  ========  ========  ========
-``clk``    SS      24,821     353.0     393.5     414.2
-``clk``    TT      24,821     269.0     303.4     325.1
-``clk``    FF      24,821     223.0     253.9     279.2
-``aclk``   SS      89         357.9     369.8     405.9
-``aclk``   TT      89         269.3     281.6     302.7
-``aclk``   FF      89         221.6     234.0     248.1
-``tck``    SS      543        325.6     375.4     577.1
-``tck``    TT      543        252.5     290.9     433.6
-``tck``    FF      543        212.9     245.1     358.1
+``clk``    SS      24,863     390.7     416.5     443.1
+``clk``    TT      24,863     301.9     322.4     342.9
+``clk``    FF      24,863     250.1     270.9     293.6
+``aclk``   SS      89         386.7     391.4     436.9
+``aclk``   TT      89         292.4     297.3     324.9
+``aclk``   FF      89         241.7     246.4     265.1
+``tck``    SS      544        322.7     411.6     589.9
+``tck``    TT      544        252.3     322.5     443.7
+``tck``    FF      544        213.9     273.5     365.3
 =========  ======  =========  ========  ========  ========
 
-The r22 clock report (``make clocks``), which also counts the eight SRAM clock pins and takes each
-pin midway between its early and late arrival, gives ``clk`` from 336.8 to 414.2 ps at SS and
-from 215.4 to 279.2 ps at FF, the SRAM pins being the earliest. At the 596 port registers of
-``clk`` the spread from the mean is at most 20.7 ps at SS, 21.8 ps at TT and 25.3 ps at FF (r22
-sign-off, limit 50 ps). The largest ``tck`` arrival is the falling-edge ``u_tap.tap_tdo`` on the
-ungated branch. The mean of ``aclk`` is 23.7 ps ahead of that of ``clk`` at SS and 19.9 ps at FF,
-and sign-off times the crossing between the two with these insertions.
+The r26 clock report (``make clocks``), which also counts the eight SRAM clock pins and takes each
+pin midway between its early and late arrival, gives ``clk`` from 350.9 to 443.1 ps at SS and
+from 224.6 to 293.6 ps at FF, the SRAM pins being the earliest. At the 596 port registers of
+``clk`` the spread from the mean is at most 17.9 ps at SS, 20.5 ps at TT and 22.7 ps at FF (r26
+sign-off, limit 50 ps). The largest ``tck`` arrival is on the ungated branch, which clocks the
+falling-edge ``u_tap.tap_tdo``. The mean of ``aclk`` is 25.5 ps ahead of that of ``clk`` at SS
+and 24.6 ps at FF, and sign-off times the crossing between the two with these insertions.
 
 3 Resets
 ========
@@ -99,31 +99,30 @@ The following rules apply at the chip level.
   high.
 
 The raw resets are timed inside the block as asynchronous inputs with a 1.0 ns maximum delay.
-r22 sign-off met it with +315.5 ps at SS (recovery from ``trst_n`` to the instruction register,
-``u_tap.ir[0]``).
+r26 sign-off met it with +262.0 ps at SS (recovery from ``trst_n`` to ``u_tap.tap_tdo``).
 
 4 Port timing
 =============
 
 Every port is registered inside the block. The budgets are the time left outside the block,
 counted from the mean clock arrival at the block's registers (section 2). The minimum delay of
-every input is 0. The budgets and the slack that r22 sign-off left inside them in mode func are
+every input is 0. The budgets and the slack that r26 sign-off left inside them in mode func are
 given in the following table. Setup is tightest at SS and hold at FF for every group of ports.
 
 ===============================  =====  ==========  =========  ===================  =================
 Ports                            Dir    Clock       Budget     Setup slack at SS    Hold slack at FF
 ===============================  =====  ==========  =========  ===================  =================
-``in*_tdata``, ``in*_tvalid``    in     ``clk``     0.45 ns    +2.4 ps              +29.0 ps
-``in*_tready``                   out    ``clk``     0.45 ns    +265.9 ps            +61.7 ps
-``out*_tready``                  in     ``clk``     0.40 ns    +22.0 ps             +45.6 ps
-other ``out*``                   out    ``clk``     0.40 ns    +116.0 ps            +40.8 ps
-``est*``                         out    ``clk``     0.40 ns    +98.5 ps             +68.7 ps
-``s_axi_*``                      in     ``aclk``    1.0 ns     +427.3 ps            +28.4 ps
-``s_axi_*``                      out    ``aclk``    1.0 ns     +587.1 ps            +28.7 ps
-``tap_tms``, ``tap_tdi``         in     ``tck``     8 ns       +11.50 ns            not reported
-``tap_tdo``                      out    ``tck``     8 ns       +1.62 ns             +10.16 ns
-``scan_in``                      in     ``clk``     0.40 ns    +198.6 ps            +46.8 ps
-``scan_out``                     out    ``clk``     0.40 ns    +366.0 ps            +39.7 ps
+``in*_tdata``, ``in*_tvalid``    in     ``clk``     0.45 ns    +71.5 ps             +19.4 ps
+``in*_tready``                   out    ``clk``     0.45 ns    +220.9 ps            +70.7 ps
+``out*_tready``                  in     ``clk``     0.40 ns    +101.6 ps            +24.7 ps
+other ``out*``                   out    ``clk``     0.40 ns    +93.0 ps             +34.0 ps
+``est*``                         out    ``clk``     0.40 ns    +57.8 ps             +61.0 ps
+``s_axi_*``                      in     ``aclk``    1.0 ns     +395.5 ps            +28.4 ps
+``s_axi_*``                      out    ``aclk``    1.0 ns     +498.2 ps            +37.2 ps
+``tap_tms``, ``tap_tdi``         in     ``tck``     8 ns       +11.45 ns            not reported
+``tap_tdo``                      out    ``tck``     8 ns       +1.65 ns             +10.14 ns
+``scan_in``                      in     ``clk``     0.40 ns    +250.5 ps            +33.2 ps
+``scan_out``                     out    ``clk``     0.40 ns    +364.4 ps            +34.5 ps
 ===============================  =====  ==========  =========  ===================  =================
 
 Sign-off reports the worst path of each endpoint in each path group. The output rows therefore
@@ -185,25 +184,25 @@ their pins.
 =========  ==========  ===================================================================
 Mode       Power       Source
 =========  ==========  ===================================================================
-func       87.7 mW     r22 sign-off, activity of the workload run, TT
-shift      22.7 mW     r22, ``make mode-power``, vectorless at 100 MHz
-capture    212.6 mW    r22, ``make mode-power``, vectorless, one at-speed cycle
-mbist      63.6 mW     r22, ``make mode-power``, vectorless; clock network 20.6 mW
+func       88.5 mW     r26 sign-off, activity of the workload run, TT
+shift      22.9 mW     r26, ``make mode-power``, vectorless at 100 MHz
+capture    214.6 mW    r26, ``make mode-power``, vectorless, one at-speed cycle
+mbist      64.4 mW     r26, ``make mode-power``, vectorless; clock network 21.2 mW
 =========  ==========  ===================================================================
 
-The functional power divides as in the following table (r22 sign-off).
+The functional power divides as in the following table (r26 sign-off).
 
 =======================  ========  =======================  ========
 Kind                     mW        Group                    mW
 =======================  ========  =======================  ========
-internal                 65.21     clock network            20.03
-switching                19.48     registers                23.94
-leakage                  1.44      combinational logic      19.44
-SRAM addition            1.60      macros                   24.31
-total                    87.73     total                    87.72
+internal                 65.86     clock network            20.69
+switching                19.59     registers                23.99
+leakage                  1.45      combinational logic      19.50
+SRAM addition            1.60      macros                   24.32
+total                    88.49     total                    88.50
 =======================  ========  =======================  ========
 
-The eight macros draw 22.71 mW by their Liberty view. Each macro is taken at 3 mW when active, so
+The eight macros draw 22.72 mW by their Liberty view. Each macro is taken at 3 mW when active, so
 1.60 mW is added over the window and is not split by kind. In mbist mode all eight macros are
 accessed in every ``clk`` cycle.
 
@@ -211,15 +210,15 @@ accessed in every ``clk`` cycle.
 -----------
 
 The static IR drop allowed inside the block is 2.4% of the supply (16.8 mV at 0.70 V) at the
-workload's power, which is 3% at 1.25 times that power. The drop of each rail in r22 sign-off is
+workload's power, which is 3% at 1.25 times that power. The drop of each rail in r26 sign-off is
 given in the following table. The supply was held ideal at 100 source points per rail, five
 points on each of the two M9 straps under every bump pad of the rail's net.
 
 ======  ============  ==========  =========  ===========================================
 Rail    Worst drop    Share       Average    Worst point
 ======  ============  ==========  =========  ===========================================
-VDD     8.23 mV       1.18%       3.21 mV    clock buffer at (107.2, 45.1) um
-VSS     9.65 mV       1.38%       3.44 mV    SRAM clock buffer at (386.2, 68.6) um
+VDD     7.68 mV       1.10%       3.24 mV    clock buffer at (447.2, 5.7) um
+VSS     9.08 mV       1.30%       3.46 mV    clock leaf buffer at (331.4, 68.6) um
 ======  ============  ==========  =========  ===========================================
 
 The drop of the bumps, the package and the chip's grid down to the block's M9 adds to these
@@ -247,7 +246,7 @@ mbist      0            0          ``clk`` 1 GHz, ``tck`` 1 to 50 MHz from   ``r
 The block's TAP has no boundary-scan register and can be placed in the chip's TAP chain or reached
 on its own. MBIST is started and read through it with the sequence of the Balloch-MLS Interface,
 section 6.2. The 24 scan chains, their protocol and the hand-off table written by ``make chains``
-are described in the Balloch-MLS Interface, section 7. r22's final netlist passed the gate-level
+are described in the Balloch-MLS Interface, section 7. r26's final netlist passed the gate-level
 MBIST runs of sign-off and the shift simulation of every chain.
 
 8 Estimates and open items
@@ -266,19 +265,21 @@ Some figures above are estimates, and some effects are not covered, as listed be
   have been analysed.
 * One set of RC rules serves the slow and the fast corner.
 
-No sign-off check is open in run r22. The margins that are small are listed below, so that the
+No sign-off check is open in run r26. The margins that are small are listed below, so that the
 chip can keep them in view.
 
-* Setup at SS is met by 2.4 ps, from ``in6_tvalid`` to ``u_band6.skid_ready``, inside the
-  0.45 ns input budget. A chip that delivers ``in6_tvalid`` later than the budget breaks it.
-* Hold at FF is met by 4.9 ps, on a scan path inside the block.
-* The data slew at the buffers of ``est5_sfo[13:14]`` and ``est6_sfo[13:14]`` is 311.3 ps at SS
-  against 320 ps. Synthesis merged the equal drift registers of the two bands, so one inverter
-  after the register drives a buffer at each band's stretch of the south edge. The ECO round
-  swapped those two inverters for their SLVT twins, which leaves their footprint and every wire
-  unchanged.
-* The block has 117,835 cells after synthesis against about 48,000 planned, and the router
-  needed 43.1 GB of memory.
+* Hold at FF is met by 0.1 ps, on the scan input of ``u_band5.skid_tail``, a path inside the
+  block that every mode times. The ECO round left nine endpoints between 0 and 3 ps at FF. A
+  chip-level timing run that loads the block's clock tree or parasitics differently from the
+  block's own sign-off can read them below zero, so hold inside the block should be timed flat
+  with the netlist and SPEF at the chip level.
+* Setup at SS is met by 39.3 ps, inside the detector. At the ports the tightest setup is 57.8 ps
+  on ``est*`` and 71.5 ps on the sample inputs (section 4).
+* The data slew at the port buffer of ``est6_sfo[22]`` is 292.5 ps at SS against 320 ps.
+  Synthesis merged the equal drift registers of the two bands, so a register of band 5 drives a
+  buffer at each band's stretch of the south edge.
+* The block has 118,159 cells after synthesis against about 48,000 planned, and the router
+  needed 43.2 GB of memory.
 
 9 Views
 =======
@@ -329,10 +330,11 @@ own extraction and propagated clocks, so every setup, hold and clock-to-output a
 the clock port and includes the block's clock insertion. The clock pins also carry the shortest
 and longest insertion (``min_clock_tree_path`` and ``max_clock_tree_path``). The model is made in
 functional mode with ``scan_en`` and ``test_mode`` left free, so it holds the arcs of every mode,
-scan ports included. The port driver of the budgets is not part of the model, because the chip's
-SDC places it in front of every port.
+scan ports included. The port drivers and output loads of the budgets are not part of the model,
+because the chip's SDC places them at every port. Each input is instead given the transition that
+its driver gives it in the block in functional mode, for example 69 ps rising on ``clk`` at SS.
 
-Three limits of the model must be taken into account at the chip level.
+Four limits of the model must be taken into account at the chip level.
 
 * The arcs carry no on-chip-variation derate. An input's setup or hold arc therefore lacks 5% of
   its data path and of the capturing register's insertion, so the chip reads those checks
@@ -342,6 +344,9 @@ Three limits of the model must be taken into account at the chip level.
 * The raw resets (``rst_n``, ``aresetn``, ``trst_n``) are limited to 1 ns with the clock latency
   ignored. That limit cannot be applied through arcs that include the insertion, so reset timing
   must also be taken from the netlist and SPEF.
+* The arcs have no input-transition axis and hold for the transitions above. A clock that reaches
+  the pin with a sharper edge makes the block's tree faster than the arcs say. An ideal edge on
+  ``clk`` would make every clock-to-output time of ``clk`` 11 ps shorter at SS (run r26).
 
 9.3 Parasitics
 --------------
@@ -349,7 +354,7 @@ Three limits of the model must be taken into account at the chip level.
 The routed block is extracted once with OpenRCX and the platform's ``rcx_patterns.rules``, which
 holds a single process corner. The three SPEF files are that one extraction. The via resistances
 are those of the platform's ``setRC.tcl``, as in sign-off's extraction, and on the database of run
-r22 the SPEF is the same as sign-off's but for its date line.
+r26 the SPEF is the same as sign-off's but for its date line.
 
 9.4 Constraints
 ---------------
@@ -366,9 +371,9 @@ The following table gives the arrivals added in functional mode, in ps.
 =======  ================  ================  ================
 Corner   ``clk``           ``aclk``          ``tck``
 =======  ================  ================  ================
-SS       367.2 / 419.9     350.0 / 394.3     350.7 / 400.2
-TT       282.8 / 323.9     268.2 / 302.0     272.1 / 309.6
-FF       237.5 / 270.3     224.0 / 252.1     229.6 / 260.6
+SS       389.6 / 443.4     366.1 / 412.4     385.0 / 438.3
+TT       301.2 / 343.6     278.8 / 313.8     302.2 / 342.9
+FF       253.8 / 288.0     231.9 / 260.9     256.6 / 290.3
 =======  ================  ================  ================
 
 9.5 Read-back
@@ -385,8 +390,9 @@ corner.
 
 A check agrees when the two slacks differ by no more than 8 ps plus, at an input, the derate
 share of section 9.2 taken from the port's worst path in the block. The 8 ps cover the port
-transitions, which are ideal in the model and come from the port driver in the block. On the
-database of run r22 they moved the clock-to-output times by up to 7.0 ps at SS. In shift,
+drivers, which on the wrapper drive the model's pin capacitance as a lumped load and in the block
+drive the extracted net. On the database of run r26 that made the clock-to-output times of
+``aclk`` up to 6.4 ps later on the wrapper than in the block at SS. In shift,
 capture and MBIST modes the model still holds the arcs that the block's case values block, so
 there only a wrapper slack above the block's counts against the allowance. The read-back fails on
 any larger difference, on a port timed in the block and not on the wrapper, and on an SDC line
@@ -395,38 +401,40 @@ Liberty model with the arcs of ``in6_tvalid`` moved to 500 ps and on an abstract
 
 The following table gives the largest difference between the wrapper's slack and the block's in
 functional mode, with its share of the allowance, from ``make handoff`` on the database of run
-r22. A positive difference is optimistic.
+r26. A positive difference is optimistic.
 
 =======  ==============  ==============  =================
 Corner   Input setup     Input hold      Clock-to-output
 =======  ==============  ==============  =================
-SS       41.1 ps (0.85)  40.2 ps (0.95)  -7.0 ps (0.88)
-TT       32.2 ps (0.84)  28.5 ps (0.82)  -6.8 ps (0.85)
-FF       25.9 ps (0.80)  22.2 ps (0.74)  -6.2 ps (0.78)
+SS       41.7 ps (0.90)  39.9 ps (0.92)  -6.4 ps (0.80)
+TT       31.8 ps (0.86)  32.3 ps (0.92)  -5.7 ps (0.71)
+FF       26.9 ps (0.84)  26.9 ps (0.88)  -5.0 ps (0.62)
 =======  ==============  ==============  =================
 
 In the other modes no input check takes a larger share of its allowance than in functional mode,
-and no clock-to-output time is optimistic by more than 6.1 ps. The largest pessimism is in shift
-and capture modes, where the clock-to-output time of ``s_axi_arready`` reads 91.9 ps (SS),
-68.9 ps (TT) and 53.8 ps (FF) worse than in the block, and those of ``s_axi_awready`` and
-``s_axi_wready`` up to 65.3 ps, because the model keeps paths that test mode blocks inside the
+and no clock-to-output time is optimistic by more than 0.3 ps. The largest pessimism is in shift
+and capture modes, where the clock-to-output time of ``s_axi_awready`` reads 166.6 ps (SS),
+116.5 ps (TT) and 88.3 ps (FF) worse than in the block, and those of ``s_axi_wready`` and
+``s_axi_arready`` up to 163.4 ps, because the model keeps paths that test mode blocks inside the
 block.
 
 9.6 Run times
 -------------
 
-The following table gives the run times of ``make handoff`` on the database of run r22, in two
-jobs of two threads at low priority beside the sign-off run of 12 jobs. The views and their
-read-back took 56 minutes from an empty ``build/handoff``. The power of the test modes took
-253 s to 262 s a mode, and the chain table and reports under a minute.
+The following table gives the run times of ``make handoff`` on the database of run r26 in three
+jobs of two threads, beside a sign-off run of seven jobs. The views, the power of the test modes
+and the read-back took 13 minutes from an empty ``build/handoff``, and the chain table and
+reports under a minute. With commit 5c06441 the timing models, the SDC files and the read-back
+were made again, in four jobs of three threads alone on the machine, in 7 minutes.
 
 ==================================================  ==============
 Step                                                Time
 ==================================================  ==============
-Abstract                                            58 s
-Netlists                                            24 s
-Extraction                                          126 s
-Liberty model, each corner                          409 s to 619 s
-SDC and block port timing, each mode and corner     261 s to 1,025 s
-Read-back                                           6 s
+Abstract                                            12 s
+Netlists                                            5 s
+Extraction                                          39 s
+Liberty model, each corner                          71 s to 76 s
+SDC and block port timing, each mode and corner     93 s to 162 s
+Power of a test mode                                98 s to 108 s
+Read-back                                           under 10 s
 ==================================================  ==============

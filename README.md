@@ -40,7 +40,7 @@ f322342 passed all five groups. Rows marked "listed" have a row in `signoff/pend
 | Clock slew at TT | <= 60 ps | met; worst 32.1 ps of 25,496 clock pins | r26 sign-off |
 | Clock skew at the port registers | <= 50 ps from the mean | met; clk 17.9 ps at SS, 20.5 ps at TT, 22.7 ps at FF | r26 sign-off |
 | Static IR drop per rail | <= 2.4% at the workload's power | met; 1.30% on the worse rail (VSS), 100 source points a rail under the bumps' pads | r26 sign-off |
-| Power in the peak window | | 88.5 mW, SRAM estimate included; test modes estimated in the integration notes (run r22) | r26 sign-off |
+| Power in the peak window | | 88.5 mW, SRAM estimate included; test modes estimated in the integration notes | r26 sign-off; test modes r26, `make mode-power` |
 | Routing, DRC, LVS, grid, macros, placement | pass | pass; 0 router violations, 610,189 um of wire | r26 sign-off |
 | Gate simulation, equivalence, RTL, structure, crossings | pass | pass on the final netlist, MBIST included | r26 sign-off |
 | Global route overflow | 0 | 0 | r26 |
@@ -50,14 +50,14 @@ f322342 passed all five groups. Rows marked "listed" have a row in `signoff/pend
 | Replay catch-up at 320 Msps | <= 1,600 cycles | 1,504 cycles | r26 sign-off bench |
 | Update latency, tracker idle | <= 16 cycles | 11 cycles | r26 sign-off bench |
 | RTL lines and branches covered | 90% each | 100% with one reasoned exclusion; top bench alone 99.5% of lines | r26 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 19 of 20 control caught by the top bench alone, the two survivors argued in specification section 20.4 (r26's sign-off, with the bench before commit cc8de8f, caught 18 of 20) | `signoff run --only lock,design,bench,coverage,mutants` on commit f322342 |
+| Mutants | 85% of 30, 70% of 20 control | pass; 29 of 30 and 19 of 20 control caught by the top bench alone, the two survivors argued in specification section 20.4 (r26's sign-off, with the bench before commit cc8de8f, caught 18 of 20) | release run of commit 5c06441 (release 1.1) |
 | Outline | 5:1 at 54%, die at most 46,196 um2 | 480.6 x 96.1 um (46,195 um2), 60.1% final (fill left out) | r26 sign-off |
 | Size | about 48,000 cells | 118,159 cells after synthesis (W = 32), 140,593 placed (listed) | r26 sign-off |
 | Four-state simulation after reset | no unknown control output | pass on the RTL and on the synthesized netlist; the damaged case fails | r26, `make four-state four-state-case` |
 | Ring replay protocol, Murphi | no error, no deadlock, no accepted sample skipped, each model within 300 s | both models complete without error at 4 words and 2 FIFO entries on two threads (ring_messages 3,375,931 states, one per rotation class, in 17 s; ring_pipeline 6,085,737 in 84 s); each of the six damaged runs fails | `make model model-case` on the models of commit c1774fd |
 | Scan chains and port registers | 24 chains within 5% of the mean; port registers within 5 um of their pins | 24, within 0.07%, every link as defined; 230 port registers, worst 2.67 um | r26, `make check-final` |
 | Scan shift of every chain, final netlist, 100 MHz | pass | pass; the damaged case fails on 2 chains | r26, `make scan-shift scan-shift-case` |
-| Hand-off views read back in a chip wrapper | within the stated allowance | not run on r26; on r22's layout, pass in every mode and corner, at most 0.95 of the allowance | r22, `make handoff` |
+| Hand-off views read back in a chip wrapper | within the stated allowance | pass in every mode and corner, at most 0.92 of the allowance; each damaged view fails | r26, `make handoff handoff-case` of commit 5c06441 |
 
 ## Status
 
@@ -69,8 +69,14 @@ that sample is older than the oldest valid one (specification, section 8.5; benc
 `replay_stall` and the Murphi models' check that no accepted sample is skipped), and the TAP now
 sends the MBIST engines one request level, start and select formed in tck, so the order in which
 the crossing's two bits reach clk no longer launches a run (specification, section 15.2.3; unit
-bench `mls_mbist_cross_tb`). Release 1.0 (tag `v1.0`, runs/release_1.0.rst) and the hand-off
-views were made on run r22's layout, of the RTL before both mends, and were not remade for r26.
+bench `mls_mbist_cross_tb`).
+
+Release 1.1 (tag `v1.1`, runs/release_1.1.rst) is r26's layout. Its release run, `signoff run
+--release`, ended SIGNOFF PASS with 29 checks, and `make handoff` of commit 5c06441 made its
+views and read them back in a chip-level wrapper in every mode and corner. That commit corrected
+the timing model, whose clock-to-output arcs had counted each output's load twice and taken an
+ideal edge at the clock ports. The integration notes give r26's figures. Release 1.0 (tag `v1.0`,
+runs/release_1.0.rst) is r22's layout, of the RTL before both mends.
 
 On r26's routed database the ECO round could not place and route hold buffers: its detailed
 route stopped on DRT-1231 at a scan-enable pin that no edit touched, in every attempt, and the
@@ -89,7 +95,6 @@ Still open or thin:
   wires route without their rule, and after the ECO's edits the database's table of instance names
   breaks as cells are added, so the fill reads the routed layout from DEF into a new database. On
   r26's layout the same steps stopped on DRT-1231, whose cause in the router was not found.
-- The hand-off views, the release and the integration notes' figures are r22's.
 - The block has 118,159 cells after synthesis against about 48,000 planned (listed), and the
   router peaked at 43.2 GB of the machine's 47.2 GB.
 
