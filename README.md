@@ -30,7 +30,8 @@ signoff/balloch_mls.toml -j 12 --record` on the final layout in all four modes a
 which ended SIGNOFF PASS with 28 checks passed and wrote runs/signoff.csv. After r26, commits
 cc8de8f and f322342 added two checks to the bench's `mbist` run for a mutant of the TAP's new
 request that r26's sign-off left alive; `signoff run --only lock,design,bench,coverage,mutants` of
-f322342 passed all five groups. Rows marked "listed" have a row in `signoff/pending`.
+f322342 passed all five groups, and the release run of commit 5c06441 on r26's layout passed all
+29 checks with that bench. Rows marked "listed" have a row in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,12 +72,12 @@ sends the MBIST engines one request level, start and select formed in tck, so th
 the crossing's two bits reach clk no longer launches a run (specification, section 15.2.3; unit
 bench `mls_mbist_cross_tb`).
 
-Release 1.1 (tag `v1.1`, runs/release_1.1.rst) is r26's layout. Its release run, `signoff run
+Release 1.1 (tag `v1.1` on commit a58c30d, runs/release_1.1.rst) is r26's layout. Its release run, `signoff run
 --release`, ended SIGNOFF PASS with 29 checks, and `make handoff` of commit 5c06441 made its
 views and read them back in a chip-level wrapper in every mode and corner. That commit corrected
 the timing model, whose clock-to-output arcs had counted each output's load twice and taken an
-ideal edge at the clock ports. The integration notes give r26's figures. Release 1.0 (tag `v1.0`,
-runs/release_1.0.rst) is r22's layout, of the RTL before both mends.
+ideal edge at the clock ports. The integration notes give r26's figures. Release 1.0 (tag `v1.0`
+on commit 291897e, runs/release_1.0.rst) is r22's layout, of the RTL before both mends.
 
 On r26's routed database the ECO round could not place and route hold buffers: its detailed
 route stopped on DRT-1231 at a scan-enable pin that no edit touched, in every attempt, and the
